@@ -284,7 +284,7 @@ Each partition's node has the registers below.
 Address     Name             Access  Reset    Fields
 ==========  ===============  ======  =======  ==================================================
 0x00        ``ID``           R       0x2f0c1  partition identifier
-0x01        ``SHIFT``        RW      0x44     [3:0] range shift, [7:4] Doppler shift
+0x01        ``SHIFT``        RW      0x17     [3:0] range shift, [7:4] Doppler shift
 0x02        ``STATUS``       RW1C    0        [0] range saturation, [1] Doppler saturation
 0x03        ``SCRATCH``      RW      0        [21:0] free
 ==========  ===============  ======  =======  ==================================================
