@@ -1,0 +1,106 @@
+// ---------------------------------------------------------------------------
+// rfe_east_port.sv  East output register with skid entry
+// ---------------------------------------------------------------------------
+
+module rfe_east_port
+  import rfe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_core,
+  input  logic                   scan_en,
+  input  logic                   head_valid,
+  input  logic [17:0]            head_tag,
+  input  logic [CHANNELS*32-1:0] head_data,
+  output logic                   pop,
+  output logic [CHANNELS*32-1:0] out_data,
+  output logic [6:0]             out_range,
+  output logic [6:0]             out_doppler,
+  output logic [2:0]             out_tx,
+  output logic                   out_last,
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic                   frame_done
+);
+
+  localparam int WORD_W = CHANNELS * 32 + 18;
+
+  // =========================================================================
+  // Skid entry
+  // =========================================================================
+
+  // The FIFO is popped from registered state only, so out_ready reaches
+  // nothing but the load enables of this stage. A word popped while the
+  // port is stalled waits in the skid entry.
+  logic              skid_valid_q;
+  logic [WORD_W-1:0] skid_q;
+  logic [WORD_W-1:0] head_word;
+  logic              skid_clk;
+
+  assign head_word = {head_data, head_tag};
+  assign pop       = head_valid & ~skid_valid_q;
+
+  rfe_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= head_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      skid_valid_q <= 1'b0;
+    end else if (skid_valid_q) begin
+      skid_valid_q <= ~out_ready;
+    end else begin
+      skid_valid_q <= pop & out_valid & ~out_ready;
+    end
+  end
+
+  // =========================================================================
+  // Output register
+  // =========================================================================
+
+  logic load;
+
+  assign load = out_ready | ~out_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      out_valid <= 1'b0;
+    end else if (load) begin
+      out_valid <= skid_valid_q | head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      {out_data, out_range, out_doppler, out_tx, out_last} <= skid_valid_q ? skid_q : head_word;
+    end
+  end
+
+  // =========================================================================
+  // Frame end
+  // =========================================================================
+
+  // The word after a frame's last word is never another last word, so the
+  // last word has been taken once it leaves the register.
+  logic last_shown;
+  logic last_shown_q;
+
+  assign last_shown = out_valid & out_last;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      last_shown_q <= 1'b0;
+      frame_done   <= 1'b0;
+    end else begin
+      last_shown_q <= last_shown;
+      frame_done   <= last_shown_q & ~last_shown;
+    end
+  end
+
+endmodule
