@@ -55,8 +55,9 @@ A lane reset alone leaves a Doppler pass and its read-out in progress
 untouched. A capture that it aborts produces no output words and sets
 ``STATUS.capture_abort``. No transfer is accepted on a port while the logic
 behind it is in reset. A lane sample with its valid bit high before its first
-accepted edge is dropped without a flag. ``out_valid`` is low from the first
-``clk`` edge that sees ``rst_n`` low.
+accepted edge is dropped without a flag. ``out_valid`` is low from the third
+``clk`` edge after ``rst_n`` falls, because the raw reset reaches the logic
+only through its synchronizer.
 
 2 Top-level ports
 =================
@@ -118,10 +119,16 @@ searches again from its next marker. After the release, the eight lanes are
 read in lockstep. A chirp marker on any lane at a sample other than the first
 of a chirp, or a missing marker on any lane at the first sample, aborts the
 capture in progress, sets ``STATUS.marker_error`` and starts a new search.
+All eight held samples are dropped with the failed group, so that the search
+moves on to the next markers. The first marker timeout after any reset is not
+flagged, because the lanes leave reset at different times and a marker pair
+can straddle the releases.
 
 A capture starts only when all eight aligned heads carry the frame marker and
-``CONTROL.enable`` is set. It then takes ``CHIRPS`` (128) chirps. A frame
-marker inside a capture counts as a marker error. A frame that starts before
+``CONTROL.enable`` is set. Clearing ``CONTROL.enable`` during a capture does
+not stop it. A capture takes ``CHIRPS`` (128) chirps. A frame marker inside a
+capture counts as a marker error. Every abort of a capture, whatever its
+cause, sets ``STATUS.capture_abort``. A frame that starts before
 the previous frame's read-out has ended is dropped whole (all its chirps) and
 sets ``STATUS.frame_drop``. Chirps that arrive with no capture in progress are
 discarded.

@@ -19,7 +19,7 @@ package rfe_pkg;
   localparam int SUM_W          = 35;
 
   // Engine timing, in advances
-  localparam int ENGINE_LATENCY = 160;
+  localparam int ENGINE_LATENCY = 140;
   localparam int FLUSH_ADVANCES = 256;
 
   // Read-out: rd_data is valid this many cycles after the request cycle
