@@ -1,0 +1,89 @@
+// ---------------------------------------------------------------------------
+// rfe_fft_bf2i.sv  FFT butterfly type I, flip-flop delay line
+// ---------------------------------------------------------------------------
+
+module rfe_fft_bf2i #(
+  parameter int WIDTH  = 19,
+  parameter int DELAY  = 16,
+  parameter int OFFSET = 96
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic [6:0]              in_position,
+  input  logic signed [WIDTH-1:0] in_re,
+  input  logic signed [WIDTH-1:0] in_im,
+  output logic [6:0]              out_position,
+  output logic signed [WIDTH:0]   out_re,
+  output logic signed [WIDTH:0]   out_im
+);
+
+  // =========================================================================
+  // Input register
+  // =========================================================================
+
+  logic [6:0]              position_q;
+  logic signed [WIDTH-1:0] sample_re_q;
+  logic signed [WIDTH-1:0] sample_im_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position_q <= '0;
+    end else begin
+      position_q <= in_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sample_re_q <= in_re;
+    sample_im_q <= in_im;
+  end
+
+  // =========================================================================
+  // Butterfly
+  // =========================================================================
+
+  logic signed [WIDTH:0] line_re [DELAY];
+  logic signed [WIDTH:0] line_im [DELAY];
+  logic [6:0]            local_position;
+  logic                  combine;
+  logic signed [WIDTH:0] delayed_re;
+  logic signed [WIDTH:0] delayed_im;
+  logic signed [WIDTH:0] sum_re;
+  logic signed [WIDTH:0] sum_im;
+  logic signed [WIDTH:0] difference_re;
+  logic signed [WIDTH:0] difference_im;
+  logic signed [WIDTH:0] feed_re;
+  logic signed [WIDTH:0] feed_im;
+
+  assign local_position = position_q - 7'(OFFSET);
+  assign combine        = (local_position & 7'(DELAY)) != 7'd0;
+
+  assign delayed_re = line_re[DELAY-1];
+  assign delayed_im = line_im[DELAY-1];
+
+  assign sum_re        = delayed_re + sample_re_q;
+  assign sum_im        = delayed_im + sample_im_q;
+  assign difference_re = delayed_re - sample_re_q;
+  assign difference_im = delayed_im - sample_im_q;
+
+  assign feed_re = combine ? difference_re : (WIDTH+1)'(sample_re_q);
+  assign feed_im = combine ? difference_im : (WIDTH+1)'(sample_im_q);
+
+  assign out_position = position_q;
+  assign out_re       = combine ? sum_re : delayed_re;
+  assign out_im       = combine ? sum_im : delayed_im;
+
+  // =========================================================================
+  // Delay line
+  // =========================================================================
+
+  always_ff @(posedge clk) begin
+    line_re[0] <= feed_re;
+    line_im[0] <= feed_im;
+    for (int tap = 1; tap < DELAY; tap++) begin
+      line_re[tap] <= line_re[tap-1];
+      line_im[tap] <= line_im[tap-1];
+    end
+  end
+
+endmodule
