@@ -1,0 +1,47 @@
+// ---------------------------------------------------------------------------
+// rfe_ct_bank.sv  Corner-turn SRAM bank with falling-edge inputs
+// ---------------------------------------------------------------------------
+
+module rfe_ct_bank (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_word,
+  output logic [127:0] read_word
+);
+
+  logic         enable_q;
+  logic         write_q;
+  logic [7:0]   address_q;
+  logic [127:0] write_word_q;
+
+  // Every macro input is registered on the falling edge next to its pin, so
+  // the macro hold check has half a cycle of margin without hold buffers.
+  always_ff @(negedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+    end
+  end
+
+  // Kept, because synthesis would otherwise merge the identical address
+  // and data copies of the sixteen banks into one
+  (* keep *) always_ff @(negedge clk) begin
+    write_q      <= write;
+    address_q    <= address;
+    write_word_q <= write_word;
+  end
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (enable_q),
+    .we_in   (write_q),
+    .addr_in (address_q),
+    .wd_in   (write_word_q),
+    .rd_out  (read_word)
+  );
+
+endmodule

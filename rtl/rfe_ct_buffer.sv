@@ -1,0 +1,87 @@
+// ---------------------------------------------------------------------------
+// rfe_ct_buffer.sv  Corner-turn buffer of sixteen SRAM banks
+// ---------------------------------------------------------------------------
+
+module rfe_ct_buffer (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         write_valid,
+  input  logic [15:0]  write_banks,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_word,
+
+  input  logic         read_valid,
+  input  logic [3:0]   read_bank,
+  input  logic [7:0]   read_address,
+  input  logic [1:0]   read_lane,
+  output logic [31:0]  read_word
+);
+
+  // Shared address, write first
+  logic [7:0] address;
+
+  assign address = write_valid ? write_address : read_address;
+
+  // =========================================================================
+  // Bank groups
+  // =========================================================================
+
+  // Group g holds banks 4g to 4g+3 (chirp[6:5] = g) and sits in one channel
+  // between two facing bank columns, with its own select registers.
+  logic [31:0] group_word [4];
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+
+    logic [3:0]   read_hit;
+    logic [3:0]   bank_select_q;
+    logic [3:0]   lane_select_q;
+    logic [127:0] bank_word [4];
+    logic [127:0] selected_bank;
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+
+      assign read_hit[bank] = read_valid & (read_bank == 4'(4 * group + bank));
+
+      rfe_ct_bank u_bank (
+        .clk        (clk),
+        .rst        (rst),
+        .enable     (write_banks[4 * group + bank] | read_hit[bank]),
+        .write      (write_banks[4 * group + bank]),
+        .address    (address),
+        .write_word (write_word),
+        .read_word  (bank_word[bank])
+      );
+
+    end
+
+    // Read select, one cycle after the request
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        bank_select_q <= 4'd0;
+      end else begin
+        bank_select_q <= read_hit;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      lane_select_q <= 4'b0001 << read_lane;
+    end
+
+    // First level, bank then lane
+    assign selected_bank = (bank_word[0] & {128{bank_select_q[0]}})
+                         | (bank_word[1] & {128{bank_select_q[1]}})
+                         | (bank_word[2] & {128{bank_select_q[2]}})
+                         | (bank_word[3] & {128{bank_select_q[3]}});
+
+    assign group_word[group] = (selected_bank[31:0]   & {32{lane_select_q[0]}})
+                             | (selected_bank[63:32]  & {32{lane_select_q[1]}})
+                             | (selected_bank[95:64]  & {32{lane_select_q[2]}})
+                             | (selected_bank[127:96] & {32{lane_select_q[3]}});
+
+  end
+
+  // Second level. Only the group that was read drives a nonzero word.
+  assign read_word = group_word[0] | group_word[1] | group_word[2] | group_word[3];
+
+endmodule
