@@ -19,7 +19,10 @@ specification.
 
 The block has four clocks, which are asynchronous to each other. The table
 gives each clock with its frequency in the functional mode (``func``). In the
-scan shift mode (``shift``) every clock runs at 100 MHz.
+scan shift mode (``shift``) every clock runs at 100 MHz. The lane FIFOs, the
+deskew and the sequencer take up to one sample group per ``clk`` cycle, so
+the lane clocks may run at up to 400 MHz in test. Timing is closed at
+200 MHz.
 
 ======================  ===========  =====================================
 Clock                   Frequency    Reaches
