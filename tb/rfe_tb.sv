@@ -16,8 +16,12 @@ module rfe_tb;
   localparam int READOUT_LIMIT = 17000;
   localparam int PRINT_LIMIT   = 30;
 
-  localparam real LANE_PERIOD_NS = 5.0;
   localparam real RING_PERIOD_NS = 10.0;
+
+  // Ring traffic with no frame in flight runs with clk at 250 MHz, where a
+  // command still completes by the fourth ring_clk edge and costs a quarter
+  // of the simulation time
+  localparam real SLOW_CLK_PERIOD_NS = 4.0;
 
   localparam logic [7:0] TOP_ID      = 8'h00;
   localparam logic [7:0] TOP_CONTROL = 8'h01;
@@ -145,6 +149,27 @@ module rfe_tb;
   string test_name;
   int    errors;
 
+  // Lane c carries channel (c + lane_rotation) mod 8 of the case. The band
+  // decision sums all channels, so every rotation keeps the case exact.
+  int    lane_rotation;
+
+  function automatic int case_channel(input int lane);
+    return (lane + lane_rotation) % CHANNELS;
+  endfunction
+
+  function automatic logic [31:0] case_sample(input int sample, input int lane);
+    return stimulus[sample][32*case_channel(lane) +: 32];
+  endfunction
+
+  function automatic logic [WORD_W-1:0] expected_word(input int index);
+    logic [WORD_W-1:0] word;
+
+    word = expected[index];
+    for (int c = 0; c < CHANNELS; c++)
+      word[32*c +: 32] = expected[index][32*case_channel(c) +: 32];
+    return word;
+  endfunction
+
   task automatic fail(input string message);
     errors++;
     if (errors <= PRINT_LIMIT)
@@ -191,7 +216,7 @@ module rfe_tb;
   endfunction
 
   function automatic logic [21:0] case_channel_status(input int channel);
-    return {20'd0, status_words[0][2*channel +: 2]};
+    return {20'd0, status_words[0][2*case_channel(channel) +: 2]};
   endfunction
 
   // =========================================================================
@@ -199,6 +224,8 @@ module rfe_tb;
   // =========================================================================
 
   real clk_period_ns;
+  real base_period_ns;
+  real lane_period_ns;
   real lane_a_phase_ns;
   real lane_b_phase_ns;
   real ring_phase_ns;
@@ -209,10 +236,10 @@ module rfe_tb;
     forever begin
       if (phy == 0) lane_a_clk = 1'b1;
       else          lane_b_clk = 1'b1;
-      #(LANE_PERIOD_NS / 2.0 * 1ns);
+      #(lane_period_ns / 2.0 * 1ns);
       if (phy == 0) lane_a_clk = 1'b0;
       else          lane_b_clk = 1'b0;
-      #(LANE_PERIOD_NS / 2.0 * 1ns);
+      #(lane_period_ns / 2.0 * 1ns);
     end
   endtask
 
@@ -243,6 +270,12 @@ module rfe_tb;
     else          @(negedge lane_b_clk);
   endtask
 
+  // A new period starts after a falling edge, so no pulse is cut short
+  task automatic set_clk_period(input real period_ns);
+    @(negedge clk);
+    clk_period_ns = period_ns;
+  endtask
+
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(negedge clk);
   endtask
@@ -260,6 +293,7 @@ module rfe_tb;
   int     gap_inside;
   int     gap_after;
   int     lead_chirps;
+  int     lost_chirps;
   int     stall_lane;
   int     stall_edge;
   int     stall_edges;
@@ -301,7 +335,8 @@ module rfe_tb;
   endfunction
 
   // Sample index at a lane edge counted from the frame marker, or
-  // FRAME_SAMPLES for a gap. Lead-in chirps come before the frame marker.
+  // FRAME_SAMPLES for a gap. Lead-in chirps come before the frame marker,
+  // and the last lost_chirps of them form a short frame of their own.
   function automatic int sample_at(input int lane_edge);
     int chirp;
     int position;
@@ -349,10 +384,10 @@ module rfe_tb;
           sample = sample_at(lane_edge);
           if (sample < FRAME_SAMPLES) begin
             // Lead-in chirps repeat the last chirps of the case
-            data[32*l +: 32] = stimulus[sample < 0 ? sample + FRAME_SAMPLES : sample][32*lane +: 32];
+            data[32*l +: 32] = case_sample(sample < 0 ? sample + FRAME_SAMPLES : sample, lane);
             valid[l]         = 1'b1;
             chirp_marker[l]  = (sample + FRAME_SAMPLES) % SAMPLES == 0;
-            frame_marker[l]  = sample == 0;
+            frame_marker[l]  = sample == 0 || (lost_chirps > 0 && sample == -lost_chirps * SAMPLES);
             if (lane == bad_marker_lane && sample == bad_marker_sample)
               chirp_marker[l] = !chirp_marker[l];
           end else begin
@@ -413,12 +448,21 @@ module rfe_tb;
 
   task automatic wait_stream_done();
     while (phy_mode[0] == PHY_STREAM || phy_mode[1] == PHY_STREAM)
-      #(LANE_PERIOD_NS * 1ns);
+      #(lane_period_ns * 1ns);
+  endtask
+
+  // Returns just after the falling edge at which the PHY drives the given
+  // stream edge, so an action here lands before that sample is taken
+  task automatic wait_phy_edge(input int phy, input int lane_edge);
+    while (phy_mode[phy] == PHY_STREAM && phy_edge[phy] <= lane_edge) begin
+      wait_lane_negedge(phy);
+      #0.1ns;
+    end
   endtask
 
   task automatic wait_stream_sample(input int sample);
     while (phy_mode[0] == PHY_STREAM && phy_edge[0] < sample)
-      #(LANE_PERIOD_NS * 1ns);
+      #(lane_period_ns * 1ns);
   endtask
 
   task automatic set_skew(input int a0, input int a1, input int a2, input int a3,
@@ -503,14 +547,10 @@ module rfe_tb;
   endtask
 
   task automatic accept_word(input logic [WORD_W-1:0] word);
-    if (frames_done >= frames_allowed) begin
-      fail($sformatf("stray word after %0d frames: %s", frames_done, describe_word(word)));
-      return;
-    end
-    if (word !== expected[word_index])
+    if (word !== expected_word(word_index))
       fail($sformatf("word %0d: got %s data %h, expected %s data %h", word_index,
                      describe_word(word), word[255:0], describe_word(expected[word_index]),
-                     expected[word_index][255:0]));
+                     expected_word(word_index)[255:0]));
     word_index++;
     if (word_index == FRAME_WORDS) begin
       word_index        = 0;
@@ -552,12 +592,20 @@ module rfe_tb;
                          describe_word(word)));
       end
 
+      // A run raises frames_allowed only once a frame has been sent whole,
+      // so this also holds out_valid low from reset to the first frame
       choose_ready(ready);
       out_ready = ready;
-      if (out_valid === 1'b1 && ready && !in_reset) begin
-        accept_word(word);
-        if (words_to_hold > 0)
-          words_to_hold--;
+      if (out_valid === 1'b1 && !in_reset) begin
+        if (frames_done >= frames_allowed) begin
+          if (!(prev_valid && !prev_ready))
+            fail($sformatf("word offered with no frame due after %0d frames: %s", frames_done,
+                           describe_word(word)));
+        end else if (ready) begin
+          accept_word(word);
+          if (words_to_hold > 0)
+            words_to_hold--;
+        end
       end
 
       prev_valid = out_valid && !in_reset;
@@ -682,6 +730,7 @@ module rfe_tb;
   task automatic check_frame_status(input int frames);
     ring_chain_t responses;
 
+    set_clk_period(SLOW_CLK_PERIOD_NS);
     ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(CH_STATUS)), responses);
     ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(CH_SHIFT)), responses);
     expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS");
@@ -695,6 +744,7 @@ module rfe_tb;
     ring_collect(responses);
     expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS after clear");
     expect_channels(responses, CH_STATUS, 22'd0, "STATUS after clear");
+    set_clk_period(base_period_ns);
   endtask
 
   // Top STATUS flags under a mask, then a W1C clear
@@ -711,12 +761,30 @@ module rfe_tb;
     expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS after clear");
   endtask
 
+  // The same with no frame in flight
+  task automatic check_idle_flags(input logic [21:0] flags, input logic [21:0] mask);
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+    check_flags(flags, mask);
+    set_clk_period(base_period_ns);
+  endtask
+
   // CODE, EMPTY and SHIFT of the case, then the WINDOW entries that differ
   task automatic write_case_config();
     ring_chain_t responses;
     int          written;
+    bit          registers_differ;
+    bit          window_differs;
 
-    if (case_code() != CODE_RESET || case_empty() != EMPTY_RESET || case_shift() != SHIFT_RESET) begin
+    registers_differ = case_code() != CODE_RESET || case_empty() != EMPTY_RESET
+                       || case_shift() != SHIFT_RESET;
+    window_differs   = 1'b0;
+    for (int i = 0; i < SAMPLES; i++)
+      window_differs |= case_window(i) != WINDOW_RESET;
+    if (!registers_differ && !window_differs)
+      return;
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+
+    if (registers_differ) begin
       ring_issue(chain_of(ring_write(TOP_CODE, case_code()), ring_write(CH_SHIFT, case_shift())),
                  responses);
       ring_issue(chain_of(ring_write(TOP_EMPTY, case_empty()), ring_read(CH_SHIFT)), responses);
@@ -744,19 +812,23 @@ module rfe_tb;
       expect_node(responses, 0, TOP_WINDOW + 8'd127, case_window(127), "WINDOW[127]");
       expect_channels(responses, CH_ID, CHANNEL_ID_VALUE, "ID");
     end
+    set_clk_period(base_period_ns);
   endtask
 
   // =========================================================================
   // Resets
   // =========================================================================
 
+  task automatic set_lane_reset(input int phy, input logic value);
+    if (phy == 0) lane_a_rst_n = value;
+    else          lane_b_rst_n = value;
+  endtask
+
   task automatic pulse_lane_reset(input int phy, input real width_ns);
     phy_mode[phy] = PHY_JUNK;
-    if (phy == 0) lane_a_rst_n = 1'b0;
-    else          lane_b_rst_n = 1'b0;
+    set_lane_reset(phy, 1'b0);
     #(width_ns * 1ns);
-    if (phy == 0) lane_a_rst_n = 1'b1;
-    else          lane_b_rst_n = 1'b1;
+    set_lane_reset(phy, 1'b1);
   endtask
 
   task automatic power_on_reset();
@@ -782,9 +854,9 @@ module rfe_tb;
 
   task automatic run_frame_case();
     write_case_config();
-    frames_allowed = 1;
     start_stream(CHIRPS);
     wait_stream_done();
+    frames_allowed = 1;
     wait_frames(1, 3 * READOUT_LIMIT);
   endtask
 
@@ -829,7 +901,6 @@ module rfe_tb;
 
     // First frame, with SCRATCH written while it is captured
     write_case_config();
-    frames_allowed = 1;
     start_stream(CHIRPS);
     for (int c = 0; c < CHANNELS; c++)
       scratch[c+1] = ring_write(CH_SCRATCH, 22'h155555 ^ (22'h1 << c));
@@ -839,6 +910,7 @@ module rfe_tb;
     for (int c = 0; c < CHANNELS; c++)
       expect_node(responses, c + 1, CH_SCRATCH, 22'h155555 ^ (22'h1 << c), "SCRATCH write");
     wait_stream_done();
+    frames_allowed = 1;
 
     // Core reset in the middle of the Doppler pass. Words that move before
     // the reset reaches the east port still belong to the first frame.
@@ -849,7 +921,8 @@ module rfe_tb;
     phy_mode[0] = PHY_JUNK;
     phy_mode[1] = PHY_JUNK;
     wait_clk(4);
-    word_index  = 0;
+    word_index     = 0;
+    frames_allowed = 0;
     #43.1ns;
     rst_n       = 1'b1;
 
@@ -873,14 +946,16 @@ module rfe_tb;
     join
 
     wait_stream_done();
+    frames_allowed = 1;
     wait_frames(1, 3 * READOUT_LIMIT);
     check_frame_status(1);
   endtask
 
   task automatic test_reset_lane(input int phy);
+    logic [21:0] mask;
+
     // Lane reset in the middle of a capture
     write_case_config();
-    frames_allowed = 1;
     start_stream(CHIRPS);
     wait_stream_sample(10 * SAMPLES + 45);
     wait_lane_negedge(phy);
@@ -888,14 +963,31 @@ module rfe_tb;
     phy_mode[1 - phy] = PHY_IDLE;
     pulse_lane_reset(phy, 28.0);
 
-    // Samples from the first accepted edge on. The aborted capture is
-    // flushed before a new frame can start, so two chirps lead the frame.
+    // Samples from the first accepted edge on. Two chirps flush the aborted
+    // capture, then a short frame and the full one follow.
     repeat (3) wait_lane_posedge(phy);
-    lead_chirps = 2;
+    lost_chirps = 3;
+    lead_chirps = 2 + lost_chirps;
     start_stream(CHIRPS);
-    check_flags(22'd1 << CAPTURE_ABORT, ALL_FLAGS);
+
+    // A second reset of the same PHY covers the short frame's first chirp
+    // marker and ends 300 ns into that chirp, while the other PHY streams on.
+    // Its chirp 0 markers are discarded, and chirp 1 aligns without a frame
+    // marker, so no capture starts before the full frame.
+    wait_phy_edge(phy, 2 * chirp_edges() - 12);
+    set_lane_reset(phy, 1'b0);
+    wait_phy_edge(phy, 2 * chirp_edges() + 120);
+    set_lane_reset(phy, 1'b1);
+
+    // The other PHY may time out or overflow on its held chirp 0 markers at
+    // 400 MHz, so those flags are not judged here.
+    mask = ALL_FLAGS & ~(22'd1 << MARKER_TIMEOUT)
+           & ~(22'd1 << (phy == 0 ? LANE_B_OVERFLOW : LANE_A_OVERFLOW));
+    check_flags(22'd1 << CAPTURE_ABORT, mask);
     wait_stream_done();
-    lead_chirps = 0;
+    frames_allowed = 1;
+    lead_chirps    = 0;
+    lost_chirps    = 0;
 
     // Lane reset during the Doppler pass, with junk until the first accepted edge
     wait_words(5000);
@@ -978,6 +1070,10 @@ module rfe_tb;
     ring_chain_t commands;
     logic [21:0] empty;
     int          window_index [4] = '{0, 42, 85, 127};
+
+    // clk runs at 250 MHz except while lanes stream. The clk half then needs
+    // more than one ring_clk period to execute a command, so a node that
+    // loads its response before the acknowledge returns stale data.
 
     // Reset values, and zero at unused addresses
     ring_issue(chain_of(ring_read(TOP_ID), ring_read(CH_ID)), responses);
@@ -1087,9 +1183,11 @@ module rfe_tb;
     // timeout after reset is not flagged, so two chirps are sent.
     ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0), responses);
     phy_mode[1] = PHY_IDLE;
+    set_clk_period(base_period_ns);
     start_phy_stream(0, 2);
     wait_stream_done();
     wait_clk(200);
+    set_clk_period(SLOW_CLK_PERIOD_NS);
     ring_issue(chain_of(ring_write(TOP_STATUS, ALL_FLAGS ^ (22'd1 << MARKER_TIMEOUT)), 32'd0), responses);
     ring_issue(chain_of(ring_write(TOP_STATUS, 22'd1 << MARKER_TIMEOUT), 32'd0), responses);
     expect_node(responses, 0, TOP_STATUS, 22'd1 << MARKER_TIMEOUT, "STATUS W1C of other flags");
@@ -1125,14 +1223,14 @@ module rfe_tb;
     start_stream(4);
     wait_stream_done();
     wait_clk(300);
-    check_flags(22'd1 << MARKER_TIMEOUT, (22'd1 << MARKER_TIMEOUT) | (22'd1 << FRAME_DROP)
-                | (22'd1 << CAPTURE_ABORT));
+    check_idle_flags(22'd1 << MARKER_TIMEOUT, (22'd1 << MARKER_TIMEOUT) | (22'd1 << FRAME_DROP)
+                     | (22'd1 << CAPTURE_ABORT));
 
     // Two samples at the worst phase: the frame is exact
-    frames_allowed = 1;
     set_skew(0, 1, 0, 0, 2, 2, 1, 2);
     start_stream(CHIRPS);
     wait_stream_done();
+    frames_allowed = 1;
     wait_frames(1, 3 * READOUT_LIMIT);
     check_frame_status(1);
   endtask
@@ -1141,17 +1239,18 @@ module rfe_tb;
     ring_chain_t responses;
     logic [21:0] mask;
 
-    // A frame that starts during the read-out is dropped whole
+    // A frame that starts during the read-out is dropped whole, including
+    // the chirps that arrive after the read-out has ended
     write_case_config();
-    frames_allowed = 1;
     start_stream(CHIRPS);
     wait_stream_done();
-    start_stream(30);
+    frames_allowed = 1;
+    start_stream(64);
     wait_stream_done();
     if (frames_done != 1)
       fail("the first frame was not read out before the dropped frame ended");
     wait_frames(1, 3 * READOUT_LIMIT);
-    check_flags(22'd1 << FRAME_DROP, ALL_FLAGS);
+    check_idle_flags(22'd1 << FRAME_DROP, ALL_FLAGS);
 
     // A chirp marker at a wrong sample aborts the capture
     mask = ALL_FLAGS ^ (22'd1 << MARKER_TIMEOUT);
@@ -1160,7 +1259,7 @@ module rfe_tb;
     start_stream(4);
     wait_stream_done();
     wait_clk(300);
-    check_flags((22'd1 << MARKER_ERROR) | (22'd1 << CAPTURE_ABORT), mask);
+    check_idle_flags((22'd1 << MARKER_ERROR) | (22'd1 << CAPTURE_ABORT), mask);
 
     // So does a missing one
     bad_marker_lane   = 1;
@@ -1168,7 +1267,7 @@ module rfe_tb;
     start_stream(3);
     wait_stream_done();
     wait_clk(300);
-    check_flags((22'd1 << MARKER_ERROR) | (22'd1 << CAPTURE_ABORT), mask);
+    check_idle_flags((22'd1 << MARKER_ERROR) | (22'd1 << CAPTURE_ABORT), mask);
     bad_marker_lane = -1;
 
     // A lane that stops in mid-chirp holds the lockstep read, so the other
@@ -1180,8 +1279,8 @@ module rfe_tb;
     wait_stream_done();
     wait_clk(300);
     stall_lane  = -1;
-    check_flags((22'd1 << LANE_A_OVERFLOW) | (22'd1 << LANE_B_OVERFLOW),
-                (22'd1 << LANE_A_OVERFLOW) | (22'd1 << LANE_B_OVERFLOW) | (22'd1 << FRAME_DROP));
+    check_idle_flags((22'd1 << LANE_A_OVERFLOW) | (22'd1 << LANE_B_OVERFLOW),
+                     (22'd1 << LANE_A_OVERFLOW) | (22'd1 << LANE_B_OVERFLOW) | (22'd1 << FRAME_DROP));
 
     // No capture starts with CONTROL.enable clear, so a lane reset finds
     // nothing to abort
@@ -1194,7 +1293,7 @@ module rfe_tb;
     phy_mode[0] = PHY_IDLE;
     ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0), responses);
     expect_node(responses, 0, TOP_CONTROL, 22'd0, "CONTROL write");
-    check_flags(22'd0, ALL_FLAGS);
+    check_idle_flags(22'd0, ALL_FLAGS);
 
     check_frame_status(1);
   endtask
@@ -1204,6 +1303,15 @@ module rfe_tb;
   // =========================================================================
 
   real watchdog_us;
+
+  task automatic setup_run(input string name, input real lane_period, input int rotation,
+                           input real lane_b_phase, input real watchdog);
+    load_case(name);
+    lane_period_ns  = lane_period;
+    lane_rotation   = rotation;
+    lane_b_phase_ns = lane_b_phase;
+    watchdog_us     = watchdog;
+  endtask
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1251,6 +1359,7 @@ module rfe_tb;
     gap_inside          = 0;
     gap_after           = 0;
     lead_chirps         = 0;
+    lost_chirps         = 0;
     stall_lane          = -1;
     stall_edge          = 0;
     stall_edges         = 0;
@@ -1264,28 +1373,32 @@ module rfe_tb;
     set_phy(0, '0, '0, '0, '0);
     set_phy(1, '0, '0, '0, '0);
 
-    // Case data, clock phases and time limit
+    // Case data, lane clocks and time limit. Only the workload and skew runs
+    // keep the 200 MHz lane clocks, since their figures are defined there.
     lane_a_phase_ns = 0.23;
     ring_phase_ns   = 3.17;
     case (test_name)
-      "workload":     begin load_case("workload");  lane_b_phase_ns = 2.61; watchdog_us = 200; end
-      "backpressure": begin load_case("workload");  lane_b_phase_ns = 1.07; watchdog_us = 250; end
-      "config_b":     begin load_case("config_b");  lane_b_phase_ns = 3.89; watchdog_us = 300; end
-      "ambiguous":    begin load_case("ambiguous"); lane_b_phase_ns = 0.71; watchdog_us = 250; end
-      "reset_core":   begin load_case("workload");  lane_b_phase_ns = 4.43; watchdog_us = 350; end
-      "reset_lane_a": begin load_case("workload");  lane_b_phase_ns = 1.93; watchdog_us = 300; end
-      "reset_lane_b": begin load_case("workload");  lane_b_phase_ns = 2.29; watchdog_us = 300; end
-      "reset_ring":   begin load_case("workload");  lane_b_phase_ns = 3.31; watchdog_us = 100; end
-      "ring":         begin load_case("workload");  lane_b_phase_ns = 4.07; watchdog_us = 300; end
-      "errors":       begin load_case("workload");  lane_b_phase_ns = 1.51; watchdog_us = 350; end
+      "workload":     setup_run("workload",  5.0, 0, 2.61, 160);
+      "backpressure": setup_run("workload",  2.5, 1, 1.07, 150);
+      "config_b":     setup_run("config_b",  2.5, 3, 3.89, 200);
+      "ambiguous":    setup_run("ambiguous", 2.5, 2, 0.71, 150);
+      "reset_core":   setup_run("workload",  2.5, 4, 4.43, 200);
+      "reset_lane_a": setup_run("workload",  2.5, 5, 1.93, 150);
+      "reset_lane_b": setup_run("workload",  2.5, 6, 2.29, 150);
+      "reset_ring":   setup_run("workload",  2.5, 0, 3.31, 60);
+      "ring":         setup_run("workload",  2.5, 0, 4.07, 200);
+      "errors":       setup_run("workload",  2.5, 7, 1.51, 200);
       // PHY B lags PHY A by nearly a word period, the worst phase for A leading
-      "skew":         begin load_case("workload");  lane_b_phase_ns = 0.23 + 4.75; watchdog_us = 250; end
+      "skew":         setup_run("workload",  5.0, 2, 0.23 + 4.75, 200);
       default: begin
         fail({"unknown test ", test_name});
-        lane_b_phase_ns = 2.61;
-        watchdog_us     = 1;
+        setup_run("workload", 5.0, 0, 2.61, 1);
       end
     endcase
+
+    base_period_ns = clk_period_ns;
+    if (test_name == "ring")
+      clk_period_ns = SLOW_CLK_PERIOD_NS;
 
     start_clocks();
     fork
