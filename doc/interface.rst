@@ -123,7 +123,8 @@ read in lockstep. A chirp marker on any lane at a sample other than the first
 of a chirp, or a missing marker on any lane at the first sample, aborts the
 capture in progress, sets ``STATUS.marker_error`` and starts a new search.
 All eight held samples are dropped with the failed group, so that the search
-moves on to the next markers. The first marker timeout after any reset is not
+moves on to the next markers. While either PHY is in reset, the deskew drops
+the heads of all eight lanes without a flag. The first marker timeout after any reset is not
 flagged, because the lanes leave reset at different times and a marker pair
 can straddle the releases.
 
@@ -252,8 +253,10 @@ and the register's value after the command, with the write bit cleared. A
 register without a field in a bit reads 0 there, and an address that holds no
 register reads 0 and ignores writes. The host must leave at least six
 ``ring_clk`` cycles without ``ring_shift`` or ``ring_update`` after an update
-edge. A shift inside that time leaves the node's register undefined, and an
-update inside it is ignored.
+edge. A shift inside that time leaves the node's register undefined. An
+update before the response is loaded is ignored, and one after it is
+executed. The handshake meets these times for any ``clk`` period up to
+4.5 ns.
 
 Both the top and the partition registers are in the ``clk`` domain, and a
 command and a ``clk``-side write (a status flag being set) that meet in one

@@ -51,6 +51,14 @@ module rfe_channel
   logic [6:0]        rd_addr_q;
   logic              rd_half_q;
 
+  // The reset is registered at its pin like the command, so its tree to
+  // every register of the partition has a whole cycle.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_valid_q <= 1'b0;
@@ -87,7 +95,7 @@ module rfe_channel
 
   rfe_window u_window (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_q),
     .cmd_valid         (cmd_valid_q),
     .cmd_pass          (cmd_pass_q),
     .cmd_flush         (cmd_flush_q),
@@ -113,7 +121,7 @@ module rfe_channel
 
   rfe_fft_engine u_engine (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_q),
     .scan_en      (scan_en),
     .advance      (engine_advance),
     .in_position  (engine_in_position),
@@ -144,7 +152,7 @@ module rfe_channel
 
   rfe_output_scale u_output_scale (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_q),
     .range_shift       (range_shift),
     .doppler_shift     (doppler_shift),
     .engine_valid      (engine_out_valid),
@@ -179,7 +187,7 @@ module rfe_channel
 
   rfe_range_pack u_range_pack (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst_q),
     .output_valid    (range_output),
     .output_position (scaled_position),
     .output_chirp    (scaled_block),
@@ -196,7 +204,7 @@ module rfe_channel
 
   rfe_ct_buffer u_ct_buffer (
     .clk           (clk),
-    .rst           (rst),
+    .rst           (rst_q),
     .write_valid   (ct_write_valid),
     .write_banks   (ct_write_banks),
     .write_address (ct_write_address),
@@ -214,7 +222,7 @@ module rfe_channel
 
   rfe_magnitude u_magnitude (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_q),
     .sample_valid (doppler_output),
     .sample_re    (scaled_re),
     .sample_im    (scaled_im),
@@ -224,7 +232,7 @@ module rfe_channel
 
   rfe_reorder u_reorder (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q),
     .write_valid    (doppler_output),
     .write_position (scaled_position),
     .write_half     (scaled_block[0]),
@@ -253,12 +261,12 @@ module rfe_channel
     .RESET_VALUE (1'b1)
   ) u_ring_rst_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (rst_q),
     .d   (ring_rst),
     .q   (ring_rst_sync)
   );
 
-  assign node_clk_rst = rst | ring_rst_sync;
+  assign node_clk_rst = rst_q | ring_rst_sync;
 
   rfe_ring_node u_ring_node (
     .ring_clk    (ring_clk),
@@ -278,7 +286,7 @@ module rfe_channel
 
   rfe_channel_regs u_regs (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_q),
     .reg_valid         (reg_valid),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -4,7 +4,6 @@
 
 module rfe_ct_bank (
   input  logic         clk,
-  input  logic         rst,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -19,17 +18,12 @@ module rfe_ct_bank (
 
   // Every macro input is registered on the falling edge next to its pin, so
   // the macro hold check has half a cycle of margin without hold buffers.
-  always_ff @(negedge clk) begin
-    if (rst) begin
-      enable_q <= 1'b0;
-    end else begin
-      enable_q <= enable;
-    end
-  end
-
-  // Kept, because synthesis would otherwise merge the identical address
-  // and data copies of the sixteen banks into one
+  // These registers have no reset of their own: their sources are reset, so
+  // they are cleared half a cycle later, and a reset never has to reach them
+  // in half a cycle. Synthesis would otherwise merge the identical copies of
+  // the sixteen banks into one, so they are kept.
   (* keep *) always_ff @(negedge clk) begin
+    enable_q     <= enable;
     write_q      <= write;
     address_q    <= address;
     write_word_q <= write_word;

@@ -18,11 +18,6 @@ module rfe_ct_buffer (
   output logic [31:0]  read_word
 );
 
-  // Shared address, write first
-  logic [7:0] address;
-
-  assign address = write_valid ? write_address : read_address;
-
   // =========================================================================
   // Bank groups
   // =========================================================================
@@ -38,6 +33,29 @@ module rfe_ct_buffer (
     logic [3:0]   lane_select_q;
     logic [127:0] bank_word [4];
     logic [127:0] selected_bank;
+    logic [3:0]   write_banks_q;
+    logic [7:0]   write_address_q;
+    logic [127:0] write_word_q;
+    logic [7:0]   address;
+
+    // Write stage in the group's channel. The write word reaches sixteen
+    // banks across the partition, which half a cycle cannot cover, so each
+    // group takes it one cycle earlier on the rising edge. Reads and writes
+    // never meet, because the passes are apart by a whole flush.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_banks_q <= 4'd0;
+      end else begin
+        write_banks_q <= write_valid ? write_banks[4 * group +: 4] : 4'd0;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      write_address_q <= write_address;
+      write_word_q    <= write_word;
+    end
+
+    assign address = (|write_banks_q) ? write_address_q : read_address;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
@@ -45,11 +63,10 @@ module rfe_ct_buffer (
 
       rfe_ct_bank u_bank (
         .clk        (clk),
-        .rst        (rst),
-        .enable     (write_banks[4 * group + bank] | read_hit[bank]),
-        .write      (write_banks[4 * group + bank]),
+        .enable     (write_banks_q[bank] | read_hit[bank]),
+        .write      (write_banks_q[bank]),
         .address    (address),
-        .write_word (write_word),
+        .write_word (write_word_q),
         .read_word  (bank_word[bank])
       );
 
