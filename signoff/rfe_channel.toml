@@ -38,3 +38,57 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Port budgets of the partition
+# The pin-registered ports leave 750 ps of the cycle to the top's side and
+# 250 ps to the pin register, so one budget holds in all eight placements.
+[[timing.port]]
+name     = ["rst", "cmd_*", "smp_*", "rd_valid", "rd_addr*", "rd_half"]
+modes    = ["func"]
+input_ns = [0.0, 0.75]
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = ["mag_*", "rd_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+load_ff   = 10
+
+# The ring ports are timed directly at 100 MHz
+[[timing.port]]
+name      = ["ring_shift", "ring_update", "ring_in", "ring_out"]
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+# ring_rst also feeds the clk-side synchronizer, whose crossing must fit
+# 1.0 ns through both levels
+[[timing.port]]
+name     = "ring_rst"
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -1,0 +1,122 @@
+# ---------------------------------------------------------------------------
+# rfe_top_shift.sdc  Top-level constraints, scan shift mode
+# ---------------------------------------------------------------------------
+
+# ---- Clocks ---------------------------------------------------------------
+
+create_clock -name clk        -period 10000 [get_ports clk]
+create_clock -name lane_a_clk -period 10000 [get_ports lane_a_clk]
+create_clock -name lane_b_clk -period 10000 [get_ports lane_b_clk]
+create_clock -name ring_clk   -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ---- On-chip variation ----------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs sit inside the partitions and appear here only in a flat netlist.
+# Their views exist at the typical corner only, so they get twice the derate.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_64x64 */fakeregfile_128x64}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late  1.10 -cell_delay $sram_cells
+}
+
+# ---- Mode -----------------------------------------------------------------
+
+# Every flop shifts and every clock gate is open in this mode
+set_case_analysis 1 [get_ports scan_en]
+
+# ---- Port environment -----------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_reference    [at_mean_arrival clk]
+set lane_a_reference [at_mean_arrival lane_a_clk]
+set lane_b_reference [at_mean_arrival lane_b_clk]
+set ring_reference   [at_mean_arrival ring_clk]
+
+# ---- West edge: capture lanes ---------------------------------------------
+
+set lane_a_inputs [get_ports {lane_a_data* lane_a_valid* lane_a_chirp* lane_a_frame*}]
+set lane_b_inputs [get_ports {lane_b_data* lane_b_valid* lane_b_chirp* lane_b_frame*}]
+
+set_input_delay {*}$lane_a_reference -max 4500 $lane_a_inputs
+set_input_delay {*}$lane_a_reference -min 0    $lane_a_inputs
+set_input_delay {*}$lane_b_reference -max 4500 $lane_b_inputs
+set_input_delay {*}$lane_b_reference -min 0    $lane_b_inputs
+
+# ---- East edge: output bus ------------------------------------------------
+
+set_input_delay  {*}$clk_reference -max 4500 [get_ports out_ready]
+set_input_delay  {*}$clk_reference -min 0    [get_ports out_ready]
+set_output_delay {*}$clk_reference -max 4500 [get_ports {out_data* out_range* out_doppler* out_tx* out_last out_valid}]
+set_output_delay {*}$clk_reference -min 0    [get_ports {out_data* out_range* out_doppler* out_tx* out_last out_valid}]
+
+# ---- North edge: ring and scan --------------------------------------------
+
+set_input_delay  {*}$ring_reference -max 4500 [get_ports {ring_shift ring_update ring_in}]
+set_input_delay  {*}$ring_reference -min 0    [get_ports {ring_shift ring_update ring_in}]
+set_output_delay {*}$ring_reference -max 4500 [get_ports ring_out]
+set_output_delay {*}$ring_reference -min 0    [get_ports ring_out]
+
+set_input_delay  {*}$clk_reference -max 4500 [get_ports scan_in*]
+set_input_delay  {*}$clk_reference -min 0    [get_ports scan_in*]
+set_output_delay {*}$clk_reference -max 4500 [get_ports scan_out*]
+set_output_delay {*}$clk_reference -min 0    [get_ports scan_out*]
+
+# ---- Raw resets -----------------------------------------------------------
+
+# rst_n is asynchronous and reaches only two-stage synchronizers, so it is bounded without a hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_n]
+# lane_a_rst_n is asynchronous and reaches only two-stage synchronizers, so it is bounded without a hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_a_rst_n]
+# lane_a_rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports lane_a_rst_n]
+# lane_b_rst_n is asynchronous and reaches only two-stage synchronizers, so it is bounded without a hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports lane_b_rst_n]
+# lane_b_rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports lane_b_rst_n]
+# ring_rst_n is asynchronous and reaches only two-stage synchronizers, so it is bounded without a hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# ring_rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ---- Crossings: lane FIFOs ------------------------------------------------
+
+# Lane A write side into clk: Gray write pointer and reset handshake are synchronized, FIFO words are qualified by the pointer
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_a_clk] -to [get_clocks clk]
+# Lane A into clk has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks lane_a_clk] -to [get_clocks clk]
+# clk into lane A write side: Gray read pointer and reset handshake are synchronized
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks lane_a_clk]
+# clk into lane A has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks lane_a_clk]
+# Lane B write side into clk: Gray write pointer and reset handshake are synchronized, FIFO words are qualified by the pointer
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks lane_b_clk] -to [get_clocks clk]
+# Lane B into clk has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks lane_b_clk] -to [get_clocks clk]
+# clk into lane B write side: Gray read pointer and reset handshake are synchronized
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks lane_b_clk]
+# clk into lane B has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks lane_b_clk]
+
+# ---- Crossings: configuration ring ----------------------------------------
+
+# Ring handshake into clk: the request is synchronized and qualifies a stable command, so one core cycle bounds it
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The ring handshake into clk has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Ring handshake back to ring_clk: the acknowledge is synchronized and qualifies a stable response, so one core cycle bounds it
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The ring handshake back to ring_clk has no hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
