@@ -55,7 +55,26 @@ module rfe_ct_buffer (
       write_word_q    <= write_word;
     end
 
-    assign address = (|write_banks_q) ? write_address_q : read_address;
+    // Read stage in the group's channel, for the same reason. The read word
+    // reaches the engine input register one cycle later than without it.
+    logic [3:0] read_hit_q;
+    logic [7:0] read_address_q;
+    logic [1:0] read_lane_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_hit_q <= 4'd0;
+      end else begin
+        read_hit_q <= read_hit;
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      read_address_q <= read_address;
+      read_lane_q    <= read_lane;
+    end
+
+    assign address = (|write_banks_q) ? write_address_q : read_address_q;
 
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
@@ -63,7 +82,7 @@ module rfe_ct_buffer (
 
       rfe_ct_bank u_bank (
         .clk        (clk),
-        .enable     (write_banks_q[bank] | read_hit[bank]),
+        .enable     (write_banks_q[bank] | read_hit_q[bank]),
         .write      (write_banks_q[bank]),
         .address    (address),
         .write_word (write_word_q),
@@ -77,12 +96,12 @@ module rfe_ct_buffer (
       if (rst) begin
         bank_select_q <= 4'd0;
       end else begin
-        bank_select_q <= read_hit;
+        bank_select_q <= read_hit_q;
       end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      lane_select_q <= 4'b0001 << read_lane;
+      lane_select_q <= 4'b0001 << read_lane_q;
     end
 
     // First level, bank then lane

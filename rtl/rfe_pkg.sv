@@ -29,7 +29,7 @@ package rfe_pkg;
   localparam int MARKER_WAIT    = 24;
 
   // Scan
-  localparam int PART_SCAN_CHAINS = 20;
+  localparam int PART_SCAN_CHAINS = 22;
   localparam int TOP_SCAN_CHAINS  = 32;
   localparam int TOP_SCAN_PORTS   = TOP_SCAN_CHAINS + CHANNELS * PART_SCAN_CHAINS;
 

@@ -36,21 +36,39 @@ module rfe_window (
   logic [15:0] match_coef_q;
   logic [31:0] match_sample_q;
 
+  logic        early_valid_q;
+  logic        early_pass_q;
+  logic        early_flush_q;
+  logic [6:0]  early_position_q;
+  logic [6:0]  early_block_q;
+  logic [15:0] early_coef_q;
+  logic [31:0] early_sample_q;
+
+  // Two stages, as the read request is registered once in the group's
+  // channel and once at the bank
   always_ff @(posedge clk) begin
     if (rst) begin
+      early_valid_q <= 1'b0;
       match_valid_q <= 1'b0;
     end else begin
-      match_valid_q <= cmd_valid;
+      early_valid_q <= cmd_valid;
+      match_valid_q <= early_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    match_pass_q     <= cmd_pass;
-    match_flush_q    <= cmd_flush;
-    match_position_q <= cmd_pass ? cmd_chirp : cmd_index;
-    match_block_q    <= cmd_pass ? cmd_index : cmd_chirp;
-    match_coef_q     <= cmd_coef;
-    match_sample_q   <= smp_data;
+    early_pass_q     <= cmd_pass;
+    early_flush_q    <= cmd_flush;
+    early_position_q <= cmd_pass ? cmd_chirp : cmd_index;
+    early_block_q    <= cmd_pass ? cmd_index : cmd_chirp;
+    early_coef_q     <= cmd_coef;
+    early_sample_q   <= smp_data;
+    match_pass_q     <= early_pass_q;
+    match_flush_q    <= early_flush_q;
+    match_position_q <= early_position_q;
+    match_block_q    <= early_block_q;
+    match_coef_q     <= early_coef_q;
+    match_sample_q   <= early_sample_q;
   end
 
   // =========================================================================
