@@ -65,6 +65,7 @@ module rfe_east_port
   // =========================================================================
 
   logic load;
+  logic output_clk;
 
   assign load = out_ready | ~out_valid;
 
@@ -76,10 +77,18 @@ module rfe_east_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      {out_data, out_range, out_doppler, out_tx, out_last} <= skid_valid_q ? skid_q : head_word;
-    end
+  // The word register loads through a clock gate, so out_ready, which
+  // arrives 650 ps into the cycle, drives one gate enable and not the
+  // select of 274 flops
+  rfe_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {out_data, out_range, out_doppler, out_tx, out_last} <= skid_valid_q ? skid_q : head_word;
   end
 
   // =========================================================================
