@@ -12,6 +12,23 @@ export TMPDIR       = /tmp
 
 include flow/rfe_channel/sources.mk
 
+# ---- Content stamps -------------------------------------------------------
+
+# A fresh checkout gives every file a new date, so a stage follows the content
+# of its source files: each stamp is rewritten only when their digest changes,
+# and the stage depends on the stamp. Outputs of earlier stages live in build/
+# and keep their dates.
+STAMPS := build/stamps
+
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+
 .PHONY: all channel channel_synth channel_floorplan channel_pdn channel_scan channel_place channel_views clean_channel
 .PHONY: top top_synth top_floorplan top_pdn top_bumps top_place clean_top
 
@@ -41,7 +58,14 @@ channel_scan:      $(CHANNEL_BUILD)/4_scan.odb
 channel_place:     $(CHANNEL_BUILD)/5_place.odb
 channel_views:     $(CHANNEL_BUILD)/rfe_channel.lef
 
-$(CHANNEL_BUILD)/1_synth.v: $(CHANNEL_RTL) flow/rfe_channel/config.mk flow/rfe_channel/sources.mk
+$(eval $(call stamp,channel_synth,$(CHANNEL_RTL) flow/rfe_channel/config.mk flow/rfe_channel/sources.mk))
+$(eval $(call stamp,channel_floorplan,flow/scripts/channel_floorplan.tcl $(CHANNEL_LIBS)))
+$(eval $(call stamp,channel_pdn,flow/scripts/channel_pdn.tcl))
+$(eval $(call stamp,channel_scan,flow/scripts/channel_scan.tcl rtl/rfe_pkg.sv))
+$(eval $(call stamp,channel_place,flow/scripts/channel_place.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_views,flow/scripts/channel_abstract.tcl constraints/rfe_channel_func.sdc))
+
+$(CHANNEL_BUILD)/1_synth.v: $(STAMPS)/channel_synth.sha
 	mkdir -p $(CHANNEL_BUILD)/logs
 	rm -f $(CHANNEL_YOSYS)
 	$(MAKE) -C $(FLOW_HOME) \
@@ -53,20 +77,20 @@ $(CHANNEL_BUILD)/1_synth.v: $(CHANNEL_RTL) flow/rfe_channel/config.mk flow/rfe_c
 	cp $(CHANNEL_YOSYS) $@
 	cp $(CHANNEL_ORFS)/reports/asap7/rfe_channel/base/synth_stat.txt $(CHANNEL_BUILD)/logs/1_synth_stat.txt
 
-$(CHANNEL_BUILD)/2_floorplan.odb: $(CHANNEL_BUILD)/1_synth.v flow/scripts/channel_floorplan.tcl $(CHANNEL_LIBS)
+$(CHANNEL_BUILD)/2_floorplan.odb: $(CHANNEL_BUILD)/1_synth.v $(STAMPS)/channel_floorplan.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/2_floorplan.log flow/scripts/channel_floorplan.tcl
 
-$(CHANNEL_BUILD)/3_pdn.odb: $(CHANNEL_BUILD)/2_floorplan.odb flow/scripts/channel_pdn.tcl
+$(CHANNEL_BUILD)/3_pdn.odb: $(CHANNEL_BUILD)/2_floorplan.odb $(STAMPS)/channel_pdn.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/3_pdn.log flow/scripts/channel_pdn.tcl
 
-$(CHANNEL_BUILD)/4_scan.odb: $(CHANNEL_BUILD)/3_pdn.odb flow/scripts/channel_scan.tcl
+$(CHANNEL_BUILD)/4_scan.odb: $(CHANNEL_BUILD)/3_pdn.odb $(STAMPS)/channel_scan.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/4_scan.log flow/scripts/channel_scan.tcl
 
-$(CHANNEL_BUILD)/5_place.odb: $(CHANNEL_BUILD)/4_scan.odb flow/scripts/channel_place.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)
+$(CHANNEL_BUILD)/5_place.odb: $(CHANNEL_BUILD)/4_scan.odb $(STAMPS)/channel_place.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/5_place.log flow/scripts/channel_place.tcl
 
 # Abstract and timing views for the top, one corner per session
-$(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb flow/scripts/channel_abstract.tcl $(CHANNEL_SDC)
+$(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_views.sha
 	for corner in fast slow; do \
 	  BUILD_DIR=$(CHANNEL_BUILD) VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_BUILD)/5_place.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_BUILD)/logs/6_views_$$corner.log \
@@ -133,3 +157,37 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl $(TO
 
 clean_top:
 	rm -rf $(TOP_BUILD)
+
+# ---- Reference model ------------------------------------------------------
+
+include model/model.mk
+
+# ---- Continuous integration -----------------------------------------------
+
+# Lock, design and the testbench with mutants at both levels, the partition's
+# flow through global placement with its early sign-off and floorplan rules,
+# and the top's early sign-off on its synthesized netlist
+CI_OUT = build/signoff
+
+.PHONY: ci ci_top_function ci_channel_function ci_channel_flow ci_top_early check_channel_floorplan
+
+# make -j4 ci runs the four branches side by side
+ci: ci_top_function ci_channel_function ci_top_early check_channel_floorplan
+
+ci_top_function:
+	signoff run signoff/rfe_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_top_function
+
+ci_channel_function:
+	signoff run signoff/rfe_channel.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_channel_function
+
+ci_channel_flow: channel_place
+	signoff run signoff/rfe_channel.toml --early $(CHANNEL_BUILD)/5_place.odb -j 4 --out $(CI_OUT)/ci_channel_early
+
+check_channel_floorplan: ci_channel_flow
+	LEVEL=rfe_channel STAGE=floorplan DB=$(CHANNEL_BUILD)/2_floorplan.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/check_floorplan.tcl
+	LEVEL=rfe_channel STAGE=placed DB=$(CHANNEL_BUILD)/5_place.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/check_floorplan.tcl
+
+ci_top_early: channel_views top_synth
+	signoff run signoff/rfe_top.toml --early $(TOP_BUILD)/1_synth.v -j 4 --out $(CI_OUT)/ci_top_early

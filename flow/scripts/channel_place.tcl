@@ -156,6 +156,9 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
+# Repair buffers are new instances, so their supply pins are joined here
+global_connect
+
 write_db $build_dir/5_place.odb
 
 # ---- Timing ---------------------------------------------------------------
@@ -186,5 +189,5 @@ global_route -skip_large_fanout_nets 1000 -allow_congestion -congestion_iteratio
 
 # ---- Area -----------------------------------------------------------------
 
-tee -quiet -file $report_dir/5_place_area.rpt {report_design_area}
-tee -quiet -append -file $report_dir/5_place_area.rpt {report_cell_usage}
+report_design_area
+report_cell_usage

@@ -212,6 +212,19 @@ foreach bterm [$block getBTerms] {
 }
 rule [expr {[llength $wrong_side] == 0}] "pins on their planned edges [lrange $wrong_side 0 4]"
 
+# Supplies: every power and ground pin of every instance is on a supply net
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+rule [expr {[llength $floating] == 0}] "[llength $floating] supply pins off the supply nets [lrange $floating 0 2]"
+
 # Scan: every flop but synchronizer stages is a scan flop, and the planned
 # chains hold them at the chain limit
 set scan_flops 0
