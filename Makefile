@@ -158,6 +158,17 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl $(TO
 clean_top:
 	rm -rf $(TOP_BUILD)
 
+# ---- Pictures -------------------------------------------------------------
+
+# Small PNGs of the placed levels for runs/, drawn from instance boxes
+.PHONY: pictures
+pictures: runs/rfe_channel_placed.png
+
+runs/rfe_channel_placed.png: $(CHANNEL_BUILD)/5_place.odb flow/scripts/picture_dump.tcl flow/scripts/picture_draw.py
+	PICTURE_DB=$< PICTURE_BOXES=$(CHANNEL_BUILD)/picture_boxes.txt \
+	  openroad -exit -no_init flow/scripts/picture_dump.tcl
+	python3 flow/scripts/picture_draw.py $(CHANNEL_BUILD)/picture_boxes.txt $@ 500
+
 # ---- Reference model ------------------------------------------------------
 
 include model/model.mk

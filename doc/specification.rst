@@ -163,9 +163,10 @@ Ring node              32-bit command register in ``ring_clk`` with a handshake
                        into ``clk``
 =====================  ======================================================
 
-The estimate is 29,000 cells per partition. The sign-off ceiling is twice the
-estimate, and the first synthesis count, recorded in ``runs/``, replaces the
-estimate in this document.
+The planned size is 43,000 cells per partition, from the first syntheses
+(42,571 cells at 1.0 GHz, recorded in ``runs/``), against an estimate of
+29,000. The FFT engine takes about 21,000 of them. The sign-off ceiling of
+58,000 cells, twice the estimate, still holds.
 
 3.2 Top
 -------
@@ -194,10 +195,13 @@ East register          256-bit word and tags at the east edge
 Ring node              as in the partition, with the top registers
 =====================  ======================================================
 
-The estimate is 17,000 cells. The lane FIFOs, window table and output FIFO
-alone hold about 7,000 flip-flops, and their writes go through clock gates to
-avoid a multiplexer on each stored bit. The count may still land near
-20,000, and the first synthesis sets the planned size.
+The planned size is 37,000 cells, from the first synthesis (36,750 cells,
+recorded in ``runs/``), against an estimate of 17,000. The lane FIFOs,
+window table and output FIFO hold about 7,000 flip-flops, written through
+clock gates to avoid a multiplexer on each stored bit, and the band decision
+with its 35-bit sums is about 8,900 cells. The whole block is about 381,000
+cells. The top's count is above the ceiling of 34,000 cells but within the
+sign-off bar of 1.5 times it.
 
 4 Doppler-division code and band decision
 =========================================
@@ -435,13 +439,12 @@ Bank array width       190 um                       8 x 16.72 + 4 x 14 channels
 Core                   54,000 um^2                  250 x 216
 Macro area             22,990 um^2 (42.6%)          section 7
 Cell area at 54%       6,170 um^2                   0.54 x 54,000 - 22,990
-Cell area per cell     0.21 um^2                    6,170 / 29,000
+Cell area per cell     0.14 um^2                    6,046 / 42,571 at synthesis
 =====================  ===========================  =====================================
 
 The height is fixed by the bank rows, and the width follows the cell area.
-An average of 0.21 um^2 per cell matches a mix of flip-flops (0.29 um^2) and
-small gates (0.06 to 0.15 um^2). If the first synthesis gives another cell
-area, the width changes and the bank array keeps its shape.
+The first synthesis gave 6,046 um^2 of cells, so the core is 248.94 x 216 um
+at 54.0%, and the bank array keeps its shape.
 
 The partition has 188 signal pins: 33 ``cmd_``, 32 ``smp_``, 33 ``mag_``,
 41 ``rd_``, 6 ring, ``clk``, ``rst`` and 41 scan. At four M5 tracks

@@ -1,0 +1,43 @@
+.. ---------------------------------------------------------------------------
+.. mutants.rst  Mutant runs on the top-level testbench
+.. ---------------------------------------------------------------------------
+
+=============================
+Run record: mutants
+=============================
+
+``signoff run signoff/rfe_top.toml --only mutants`` draws 30 mutants over
+all modules and 20 in control logic, and needs 26 and 14 of them caught.
+
+The first run (testbench of 01e6f70) caught 25 of 30 and failed. Its
+survivors were a carry constant in the second twiddle multiplier of
+channel 5, the acknowledge synchronizer of channel 1's ring node, the reset
+value of one bank's enable register, the reset value of the output FIFO's
+full flags, and a stuck read request in channel 1's spine stage::
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The testbench of c8fd4c5 answers two of them. The lanes are rotated across
+the case channels, so the rare twiddle carry (a c + b s = 0x1FFF modulo 2^14
+with equal bit 1 of c and s) is reached in the back-pressure run. The ring
+run slows ``clk`` to 250 MHz while no lane streams, so an acknowledge that
+arrives early returns stale data. Any ``out_valid`` outside a frame now
+fails too.
+
+==========  ============  ================  ====================
+Testbench   All modules   Control logic     Verdict
+==========  ============  ================  ====================
+01e6f70     25 of 30      passed            FAIL
+c8fd4c5     27 of 30      20 of 20          PASS
+==========  ============  ================  ====================
+
+The three survivors have no effect at the ports. A bank's enable register
+only reads during reset, and every corner-turn word is rewritten before it
+is read again. The full flag of output FIFO slot 9 can only be popped early
+before an even-numbered word, and slot 9 always holds odd-numbered ones. A
+stuck read request repeats a read of the same address, whose data the top
+takes in the same cycle either way. The bank enable survivor no longer
+exists in bb452a1, where the bank input registers have no reset.
+
+The mutants check was not rerun on the RTL of bb452a1 and 93571a1 in this
+record; CI runs it at every landing.

@@ -1,0 +1,101 @@
+# Fujieda-RFE
+
+Fujieda-RFE is the capture front end of a 4D imaging radar processor: eight
+receive channels of a chirp-sequence radar with Doppler-division MIMO, in
+ASAP7 at 1.0 GHz. One hardened partition, `rfe_channel`, windows each chirp,
+runs the range and Doppler FFTs and holds the corner-turn buffer in sixteen
+SRAMs. It is placed eight times under `rfe_top`, which deskews the sample
+lanes, drives the partitions in lockstep, decides the Doppler-division
+rotation from the summed spectra and emits six transmitters by 16 Doppler bins
+per range bin as 256-bit words. The block has 144 SRAM macros.
+
+![rfe_channel placed](runs/rfe_channel_placed.png)
+
+The picture shows `rfe_channel` after global placement (run 3 of
+runs/partition_placement.rst): sixteen corner-turn banks in two rows of eight,
+paired face to face around 14 um channels, and the FFT engine band along the
+south edge, where the pins are.
+
+**Status: not signed off.** The RTL, testbench, reference model and
+constraints are complete, and both levels are placed. Clock trees, routing,
+GDS and the full sign-off run are the next work; nothing below the placement
+stage has been built. Figures come from commit `e2988cf` unless the table
+names another run.
+
+## Targets and measured results
+
+The table gives each target of the requirements with its present figure and
+the run that measured it.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, last chirp to last word | 17,000 cycles | 16,825 cycles | `signoff --only bench`, test=workload |
+| Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | runs/mutants.rst (c8fd4c5) |
+| Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
+| Setup at SS, 5% OCV, top | 0 ps | -737 ps after placement, stand-in abstract | runs/top_placement.rst |
+| Hold at SS and FF | 0 ps | not measured (no clock tree) | |
+| Insertion delay | 595 ps | not measured | |
+| Skew, whole domain | 100 ps | not measured | |
+| Hold buffers | under 10% of cell area | not measured | |
+| SLVT share | at most 28% of cells | not measured | |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
+| Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
+| Top cells | estimate 17,000 | 36,750 at synthesis | runs/first_synthesis.rst |
+| Partition starting utilization | 54% | 54.0% | flow/scripts/check_floorplan.tcl |
+| Scan chains | at most 400 flops | 22 partition chains, stitched by placement | partition place stage |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `macros/` | behavioural models of the three SRAM macros |
+| `tb/` | the self-checking top-level testbench and the FFT unit testbench |
+| `model/` | the bit-accurate reference model, its checks and the case generator |
+| `tests/cases/` | test cases written by `model/cases.py` |
+| `constraints/` | SDC of both levels in the `func` and `shift` modes |
+| `flow/` | synthesis settings and the project's Tcl stages |
+| `signoff/` | sign-off configurations and the locked limits |
+| `doc/` | specification, interface, number formats, design review |
+| `runs/` | run table, run records and pictures |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS is signed off. It also uses OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Python 3 with
+NumPy, and the ASAP7 platform of the flow.
+
+## Building
+
+    make channel_place        # partition: synthesis, floorplan, grid, scan, placement
+    make channel_views        # partition abstract and one-corner timing views
+    make top_place            # top: synthesis, floorplan, grid, placement
+    make model                # reference model self-checks
+    make -j4 ci               # the test command
+
+Each stage saves its database under `build/` and is rebuilt when the content
+of its sources changes. `build/` is not committed.
+
+## Test
+
+The test command is `make -j4 ci`, which `.ci/run` calls. It runs
+`signoff run --only lock,design,bench,mutants` at both levels, the partition
+flow through global placement with `signoff run --early` on the placed
+database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
+`signoff run --early` on the top's synthesized netlist.
+
+## Open items
+
+- Global routing of the partition overflows over the bank columns (27,298
+  overflows at 21% average usage), which must be solved before detailed
+  routing.
+- The top's placed timing was measured on a stand-in partition abstract and
+  fails by 737 ps; its causes and fixes are in runs/top_placement.rst.
+- The eleven testbench runs take about 60 s against the sign-off tool's aim of
+  40 s, which will make gate-level simulation slow.
+- Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
+  flat timing and the project's own scripts for insertion delay, skew,
+  hold-buffer area, SLVT share, scan shift and four-state reset simulation
+  are not built yet.
