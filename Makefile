@@ -91,7 +91,7 @@ $(CHANNEL_BUILD)/5_place.odb: $(CHANNEL_BUILD)/4_scan.odb $(STAMPS)/channel_plac
 
 # Abstract and timing views for the top, one corner per session
 $(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_views.sha
-	for corner in fast slow; do \
+	for corner in fast typical slow; do \
 	  BUILD_DIR=$(CHANNEL_BUILD) VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_BUILD)/5_place.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_BUILD)/logs/6_views_$$corner.log \
 	    flow/scripts/channel_abstract.tcl || exit 1; \

@@ -64,10 +64,10 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
 # ring_rst also feeds the clk-side synchronizer, whose crossing must fit
-# 1.0 ns through both levels
+# 1.0 ns through both levels, in either mode
 [[timing.port]]
 name     = "ring_rst"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 0.5]
 driver   = "BUFx4_ASAP7_75t_L"
 

@@ -23,9 +23,9 @@ sdc  = ["constraints/rfe_top_shift.sdc"]
 # Partition
 [[macro]]
 name = "rfe_channel"
-lef  = "build/rfe_channel/abstract/rfe_channel.lef"
+lef  = "build/rfe_channel/rfe_channel.lef"
 gds  = "build/rfe_channel/final.gds"
-lib  = { slow = "build/rfe_channel/abstract/rfe_channel_ss.lib", fast = "build/rfe_channel/abstract/rfe_channel_ff.lib", typical = "build/rfe_channel/abstract/rfe_channel_tt.lib" }
+lib  = { slow = "build/rfe_channel/rfe_channel_slow.lib", fast = "build/rfe_channel/rfe_channel_fast.lib", typical = "build/rfe_channel/rfe_channel_typical.lib" }
 
 # Memories inside the partition
 [[macro]]
