@@ -97,7 +97,7 @@ $(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel
 	    flow/scripts/channel_abstract.tcl || exit 1; \
 	done
 
-$(CHANNEL_BUILD)/rfe_channel_slow.lib $(CHANNEL_BUILD)/rfe_channel_fast.lib: $(CHANNEL_BUILD)/rfe_channel.lef
+$(CHANNEL_BUILD)/rfe_channel_slow.lib $(CHANNEL_BUILD)/rfe_channel_fast.lib $(CHANNEL_BUILD)/rfe_channel_typical.lib: $(CHANNEL_BUILD)/rfe_channel.lef
 	test -f $@
 
 clean_channel:
