@@ -87,14 +87,14 @@ With back-to-back chirps the shortest frame period is therefore about 99 us.
 
 The budget counts ``clk`` cycles from the last sample of the last chirp at the
 lane pins, with ``out_ready`` held high. It rests on two constants of
-``rfe_pkg``. ``ENGINE_LATENCY`` is 160 advances from a block's first input to
+``rfe_pkg``. ``ENGINE_LATENCY`` is 140 advances from a block's first input to
 its first output. The delay lines of the radix-2^2 engine account for 127 of
 them (64 + 32 + 16 + 8 + 4 + 2 + 1), and the pipeline registers of the
 window, butterflies, twiddle multipliers and output scale for the rest.
 ``FLUSH_ADVANCES`` is 256. A flush must be a whole number of 128-advance
 blocks, because a block always starts at position 0 (interface section 8.1), and
 it must last at least ``ENGINE_LATENCY`` advances to push the last real block
-out of the engine. Two blocks are the fewest that cover 160.
+out of the engine. Two blocks are the fewest that cover 140.
 
 The steps are listed below with the cycle at which each ends.
 
@@ -104,14 +104,15 @@ Step                                        Cycles    Ends at
 Lane crossing, deskew and command register  8         8
 Range flush (``FLUSH_ADVANCES``)            256       264
 Doppler pass, 128 range bins x 128 chirps   16,384    16,648
-Last Doppler output (``ENGINE_LATENCY``)    160       16,808
-Magnitude, gather, decision, read, east     30        16,838
+Last Doppler output (``ENGINE_LATENCY``)    140       16,788
+Magnitude, gather, decision, read, east     37        16,825
 End of the Doppler flush                    256       16,904
 ==========================================  ========  ========
 
 The last row overlaps the two before it, since the Doppler flush follows the
-last Doppler command. The last word is accepted at cycle 16,838, which is
-the figure that the workload run prints as ``FIGURE readout_cycles``. The
+last Doppler command. The last word is accepted at cycle 16,825, which is
+the figure that the workload run prints as ``FIGURE readout_cycles`` (the
+37 cycles of the fifth row are taken from that run). The
 sequencer treats a frame as finished only when its last word has been
 accepted and its Doppler flush has ended, because the next range pass cannot
 start inside a flush and the lane FIFOs cannot hold the first samples of a
@@ -124,7 +125,7 @@ therefore holds only while read-out keeps up with the engine. Read-out needs
 96 words per range bin against 128 engine outputs, and the reorder buffer
 holds two range bins, which lets read-out keep up whenever ``out_ready`` stays
 high. The engine latency may grow to 256 advances without a longer flush,
-which moves the last word to cycle 16,934. Beyond 256 the flush needs a third
+which moves the last word to cycle 16,941. Beyond 256 the flush needs a third
 block and the budget fails (8 + 384 + 16,384 + 384 = 17,160 cycles).
 
 3 Architecture
@@ -561,12 +562,12 @@ one clock domain and is stitched by placement. The RTL ties ``scan_out`` low.
 ===============  ======  ===================  ==================================  =========
 Level            Chains  Scan ports           Domains on chains                   Capacity
 ===============  ======  ===================  ==================================  =========
-``rfe_channel``  20      20 in, 20 out        ``clk``, ``ring_clk``               8,000
-``rfe_top``      32      192 in, 192 out      ``clk``, ``lane_a_clk``,            12,800
+``rfe_channel``  22      22 in, 22 out        ``clk``, ``ring_clk``               8,800
+``rfe_top``      32      208 in, 208 out      ``clk``, ``lane_a_clk``,            12,800
                                               ``lane_b_clk``, ``ring_clk``
 ===============  ======  ===================  ==================================  =========
 
-The top ports carry the 32 chains of the top and the 160 partition chains,
+The top ports carry the 32 chains of the top and the 176 partition chains,
 which pass through the top unchanged. Each lane domain holds about 1,100
 flip-flops and needs three chains. All clock gates have their test enable on
 ``scan_en``, which lets gated flip-flops shift. Synchronizer stages stay off the
