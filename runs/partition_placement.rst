@@ -45,8 +45,20 @@ Run    Commit    WNS (ps)    TNS (ps)     Hold (ps)   Global-route overflow
 3      bb452a1   0.0         0.0          -0.05       27,298
 =====  ========  ==========  ===========  ==========  =========================
 
-The corner-turn read path (bank ``rd_out`` through both select levels into
-the engine input register) had 146 ps of slack in run 2. Hold is shown
+The paths that the requirements name were reported in run 3 as follows::
+
+   Startpoint: u_ct_buffer.g_group[0].g_bank[2].u_bank.u_ram
+   Endpoint:   u_window.input_im_q[5]
+                  119.6   slack (MET)                  corner-turn read
+   Startpoint: u_ct_buffer.g_group[0].write_banks_q[3]
+   Endpoint:   u_ct_buffer.g_group[0].g_bank[3].u_bank.address_q[7] (falling)
+                   72.3   slack (MET)                  SRAM input, half cycle
+
+The corner-turn read runs from a bank's clock through the 0.240 ns read (the
+typical view derated by 10%), the group select and the final select into the
+engine input register. Its figure rests on the typical-only SRAM view and is
+an estimate. The partition's ``mag_`` and ``rd_data`` outputs leave from pin
+registers with 750 ps of the cycle given to the top. Hold is shown
 before the clock tree and is not yet meaningful.
 
 Open: global routing of run 3 ends with 27,298 overflows, 18,586 of them on
