@@ -39,5 +39,18 @@ stuck read request repeats a read of the same address, whose data the top
 takes in the same cycle either way. The bank enable survivor no longer
 exists in bb452a1, where the bank input registers have no reset.
 
-The mutants check was not rerun on the RTL of bb452a1 and 93571a1 in this
-record; CI runs it at every landing.
+The CI command (``make -j4 ci`` through ``.ci/run`` in a clean clone of
+1be1785 with an empty HOME, 17 min 46 s in all) then ran the check at both
+levels on the RTL of 93571a1. Both passed.
+
+===========  ============================  ==========================================
+Level        Verdict                       Survivors
+===========  ============================  ==========================================
+rfe_top      PASS, 2 of 2 items, 709 s     17: spine read request stuck at 1
+rfe_channel  PASS, 2 of 2 items, 614 s     20: a Booth digit of the second twiddle
+                                           multiplier's sine factor; 99: the reorder
+                                           buffer's read_pending_q stuck at 1; 106:
+                                           the reorder write enable's reset lost
+===========  ============================  ==========================================
+
+The three partition survivors still need better tests.

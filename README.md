@@ -31,7 +31,7 @@ the run that measured it.
 |---|---|---|---|
 | Throughput, last chirp to last word | 17,000 cycles | 16,825 cycles | `signoff --only bench`, test=workload |
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | runs/mutants.rst (c8fd4c5) |
+| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (top 27 of 30, 20 of 20 on c8fd4c5) | runs/mutants.rst, CI on 1be1785 |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
 | Setup at SS, 5% OCV, top | 0 ps | -737 ps after placement, stand-in abstract | runs/top_placement.rst |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
@@ -80,7 +80,8 @@ of its sources changes. `build/` is not committed.
 
 ## Test
 
-The test command is `make -j4 ci`, which `.ci/run` calls. It runs
+The test command is `make -j4 ci`, which `.ci/run` calls; it took 17 min 46 s
+in a clean clone of 1be1785, and every part passed. It runs
 `signoff run --only lock,design,bench,mutants` at both levels, the partition
 flow through global placement with `signoff run --early` on the placed
 database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
