@@ -389,8 +389,10 @@ pulses are aligned cycle for cycle.
 
 A request with ``rd_valid`` high reads address ``rd_addr`` in half
 ``rd_half``, and ``rd_data`` holds the word in the third cycle after the
-request cycle. A request and a write to the same address in one cycle return
-the word as it was before the write. The top never reads a half while the
+request cycle. Between requests ``rd_data`` holds the last word read, and
+``mag_value`` the last magnitude; both are 0 after ``rst``. A request and a
+write to the same address in one cycle return the word as it was before the
+write. The top never reads a half while the
 engine writes the same half: it holds the Doppler pass so that the block of
 range bin *b* + 2 does not start to leave the engine before the last request
 for range bin *b*.
