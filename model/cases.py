@@ -67,7 +67,7 @@ CASES = {
                 "between bins, and the rest are on the grid.",
         "config": model.Config(code=code_of([3, 6, 0, 5, 1, 7]), empty=2 | (4 << 3),
                                shift=0x53, window=hann_window()),
-        "seed": 23,
+        "seed": 8023,
         "noise_rms": 4.0,
         "targets": [
             (36, 1,  4, -24.0, -30.0),

@@ -53,4 +53,14 @@ rfe_channel  PASS, 2 of 2 items, 614 s     20: a Booth digit of the second twidd
                                            the reorder write enable's reset lost
 ===========  ============================  ==========================================
 
-The three partition survivors still need better tests.
+Survivor 20 changes the result only when (im c - re s + 2^13) modulo 2^14 is
+0x3FFF at a sine factor with bit 1 set, which no channel of the three cases
+reached. With the noise seed of ``config_b`` at 8023 instead of 23, its case
+channel 3 reaches it, and the check on that case (``--only bench,mutants``)
+caught it: 29 of 30 and 18 of 20, with 99 and 106 left. Neither can be seen at
+a top port. A stuck ``read_pending_q`` reloads ``rd_data`` in cycles that
+carry no requested word, and the top stores ``rd_data`` only in the cycle of
+its own request. A lost reset of the reorder write enable adds one write in
+the first reset cycle, and every address of a half is written again before it
+is read. A partition-level testbench driving ``rd_`` directly would see the
+first.
