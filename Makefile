@@ -162,12 +162,17 @@ clean_top:
 
 # Small PNGs of the placed levels for runs/, drawn from instance boxes
 .PHONY: pictures
-pictures: runs/rfe_channel_placed.png
+pictures: runs/rfe_channel_placed.png runs/rfe_top_placed.png
 
 runs/rfe_channel_placed.png: $(CHANNEL_BUILD)/5_place.odb flow/scripts/picture_dump.tcl flow/scripts/picture_draw.py
 	PICTURE_DB=$< PICTURE_BOXES=$(CHANNEL_BUILD)/picture_boxes.txt \
 	  openroad -exit -no_init flow/scripts/picture_dump.tcl
 	python3 flow/scripts/picture_draw.py $(CHANNEL_BUILD)/picture_boxes.txt $@ 500
+
+runs/rfe_top_placed.png: $(TOP_BUILD)/4_place.odb flow/scripts/picture_dump.tcl flow/scripts/picture_draw.py
+	PICTURE_DB=$< PICTURE_BOXES=$(TOP_BUILD)/picture_boxes.txt \
+	  openroad -exit -no_init flow/scripts/picture_dump.tcl
+	python3 flow/scripts/picture_draw.py $(TOP_BUILD)/picture_boxes.txt $@ 800
 
 # ---- Reference model ------------------------------------------------------
 

@@ -21,10 +21,12 @@ channel place 3        rfe_channel  bb452a1   placement    0.0         0.0      
 top place 1            rfe_top      94136d3   placement    -1,576      -1,284,934    -          -         -      -
 top place 2            rfe_top      94136d3   placement    -3,258      -3,803,202    -          -         -      -
 top place 3            rfe_top      94136d3   placement    -737        -217,550      -2.5       -         -      -
+top place 4            rfe_top      93571a1   placement    -486.5      -19,800       +7.1       15,978    -      -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  =====  ===========
 
 The records are partition_placement.rst, top_placement.rst,
 first_synthesis.rst, mutants.rst and floorplan_rules.rst. No run has reached
 detailed routing, so no DRC count exists yet. The area is the placed design
-area of cells and macros. The top runs used a stand-in abstract of the
-partition.
+area of cells and macros. Top runs 1 to 3 used a stand-in abstract of the
+partition, and run 4 the partition's views of bb452a1, before timing
+repair.

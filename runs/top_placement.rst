@@ -44,3 +44,49 @@ Not done in these runs: timing repair, port buffering, a buffer tree for
 ``scan_en`` (11,239 pins), a congestion measurement (a global route was
 stopped after 35 minutes), and placement of the east registers within 20 um
 of the east edge (they sat about 55 um in).
+
+Run 4 used the real partition views of bb452a1 (written at three corners by
+``make channel_views``) and the top RTL of 93571a1, in which the east word
+register loads through a clock gate. The place stage gained, in this order:
+fences for the east port within 20 um of the east edge and for the lane FIFO
+write sides at the west end, even spreading of each group over its fence
+before detailed placement (legalization fell from over 6 minutes to
+seconds), leaf buffers built for every non-clock net of more than 96 loads
+(1,088 buffers, for ``scan_en``'s 11,239 pins among others), port buffering
+and electrical repair. Its two ``repair_timing`` steps did not finish within
+four minutes on 193 endpoints, so run 4 is the stage script run by hand
+without them, and its figures are from before timing repair. The stage has
+not yet run through ``make top_place`` to the end.
+
+========================================  ================  =================
+Item                                      Run 3             Run 4
+========================================  ================  =================
+Top cells, synthesis and placed           36,750 / 38,400   36,404 / 39,847
+WNS / TNS at SS (ps)                      -737 / -217,550   -486.5 / -19,800
+Worst hold at SS and FF (ps)              -2.5              +7.1
+``out_`` outputs, worst setup (ps)        +17.7             +44.0
+``out_ready`` setup (ps)                  -309              +193.9
+East port flops from the east edge        about 55 um       19.0 um at most
+Gather center to pair sum, setup (ps)     -57               +199.9
+========================================  ================  =================
+
+The gather's other stages had +539.7 (spine to center), +231.8 (pair to quad)
+and +358.6 ps (quad to channel sum), and the partition pin to spine stage
++71.1 ps of hold. Its setup read +6,216 ps, which cannot be right for a 1 ns
+stage and points at the ``mag_`` arcs of the partition's timing view; that is
+unresolved.
+
+Two path groups remain. The worst (-486.5 ps) are the scan paths through the
+partitions to the top's ``scan_out`` ports in the ``func`` mode, which start
+on falling-edge chains and get 500 ps on each side. They carry no function
+with ``scan_en`` low and are timed in the ``shift`` mode at 100 MHz; how the
+``func`` mode treats them needs a written exception with its proof, which the
+constraints do not have yet. The functional worst (-290.4 ps) runs from the
+core reset synchronizer through the deskew at the west end into
+``u_sequencer.block_q`` at the center in one cycle, about 450 um of wire:
+the deskew's release into the sequencer needs a register stage in the RTL.
+
+A global route of run 4 (5 congestion iterations, ``clk`` skipped) ended
+with 15,978 overflows in 7,702 gcells, nearly all horizontal and at x below
+100 um, where the lane pins converge on the lane FIFO fence. The picture
+``rfe_top_placed.png`` is drawn from run 4's database.

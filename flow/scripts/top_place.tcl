@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_place.tcl  Scan swap, spine regions and global placement for rfe_top
+# top_place.tcl  Scan swap, spine regions, placement and repair for rfe_top
 # ---------------------------------------------------------------------------
 
 set build_dir  $::env(BUILD_DIR)
@@ -11,6 +11,19 @@ source [file dirname [info script]]/top_libs.tcl
 read_db $build_dir/3_pdn.odb
 restrict_cells
 read_sdc $::env(SDC_FILE)
+
+# The functional constraints hold scan_en at 0, and the resizer leaves a
+# constant net alone, so scan_en is freed in this session. Its 11,000 loads
+# then get a buffer tree like any other net held to the fanout limit.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
+
+# The scan data ports carry no function in this mode, and the partitions'
+# falling-edge chains leave them half a cycle, which no repair can meet.
+# Their setup belongs to the shift mode, so it is dropped here and hold is
+# kept.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   [get_ports scan_out*]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -146,15 +159,50 @@ proc make_region {name x0 y0 x1 y1 insts} {
           [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [llength $insts]]
 }
 
-# Lane FIFOs and deskew at the west end, under the lane pins
-set west   [matching_insts {^u_lane_front/}]
-set west_x [expr {[$core xMin] + [region_length $west [expr {$middle_y1 - $middle_y0}]]}]
-make_region spine_west [$core xMin] $middle_y0 $west_x $middle_y1 $west
+proc join_group {group insts} {
+  foreach inst $insts {
+    if {[$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+}
 
-# Output FIFO and east register at the east end, under the out_ pins
-set east   [matching_insts {^(u_out_fifo|u_east_port)/}]
-set east_x [expr {[$core xMax] - [region_length $east [expr {$middle_y1 - $middle_y0}]]}]
-make_region spine_east $east_x $middle_y0 [$core xMax] $middle_y1 $east
+# ---- West end -------------------------------------------------------------
+
+# The write side of every lane FIFO (entries, write pointer, read pointer
+# synchronizer, overflow toggle) fills the full spine height at the west
+# edge, under the lane pins. The read
+# side and the deskew follow in the middle band.
+set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
+set spine_height [expr {$spine_y1 - $spine_y0}]
+
+set lane_write   [matching_insts {^u_lane_front/g_lane_[ab]\\\[\d\\\]\.u_fifo/(g_entry|g_read_sync|write_|overflow_toggle_q)}]
+set lane_write_x [expr {[$core xMin] + [region_length $lane_write $spine_height]}]
+make_region spine_lane_write [$core xMin] $spine_y0 $lane_write_x $spine_y1 $lane_write
+
+set west {}
+foreach inst [matching_insts {^u_lane_front/}] {
+  if {[$inst getGroup] eq "NULL"} {
+    lappend west $inst
+  }
+}
+set west_x [expr {$lane_write_x + [region_length $west [expr {$middle_y1 - $middle_y0}]]}]
+make_region spine_west $lane_write_x $middle_y0 $west_x $middle_y1 $west
+
+# ---- East end -------------------------------------------------------------
+
+# The east port leaves 350 ps inside the block, so its registers are held
+# within 20 um of the east edge, over the full spine height. The output FIFO
+# lies west of them in the middle band.
+set east_port_x [expr {[[$block getDieArea] xMax] - 20 * $dbu}]
+set east_port_x [expr {[$core xMin] + (($east_port_x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+make_region spine_east_port $east_port_x $spine_y0 [$core xMax] $spine_y1 [matching_insts {^u_east_port/}]
+
+set east   [matching_insts {^u_out_fifo/}]
+set east_x [expr {$east_port_x - [region_length $east [expr {$middle_y1 - $middle_y0}]]}]
+make_region spine_east $east_x $middle_y0 $east_port_x $middle_y1 $east
+
+# ---- Center and partition bands -------------------------------------------
 
 # Sequencer, window table, registers, read-out, band decision and the
 # magnitude registers that feed it at the center
@@ -164,45 +212,198 @@ make_region spine_center [expr {$spine_center - $center_half}] $middle_y0 \
   [expr {$spine_center + $center_half}] $middle_y1 $center
 
 # Command stage and first magnitude stage of each partition, in the band
-# beside its own pins
+# beside its own pins, between the west and east end regions
 foreach inst $channels {
   regexp {(\d+)$} [$inst getName] -> index
   set box   [$inst getBBox]
+  set x0    [expr {max([$box xMin], $lane_write_x)}]
+  set x1    [expr {min([$box xMax], $east_port_x)}]
   set stage [matching_insts [format {^g_spine\\\[%d\\\]\.(u_spine_cmd/|u_spine_mag/near_)} $index]]
   if {[$inst getOrient] eq "MX"} {
-    make_region spine_part$index [$box xMin] $spine_y0 [$box xMax] $middle_y0 $stage
+    make_region spine_part$index $x0 $spine_y0 $x1 $middle_y0 $stage
   } else {
-    make_region spine_part$index [$box xMin] $middle_y1 [$box xMax] $spine_y1 $stage
+    make_region spine_part$index $x0 $middle_y1 $x1 $spine_y1 $stage
   }
 }
 
-# ---- Legalization, electrical repair ---------------------------------------
+# ---- Legalization ---------------------------------------------------------
+
+# Each group is spread evenly over its region before the detailed placer
+# takes over, in the order that the global placer gave its cells along x and
+# along y. Left in place, or only shrunk into the region, the cells pile up
+# and the detailed placer spends its time searching for free sites.
+proc spread_positions {insts axis low high} {
+  set order [lsort -real -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] $axis]}]]
+  set step  [expr {double($high - $low) / max(1, [llength $order])}]
+  set rank  0
+  set positions {}
+  foreach item $order {
+    lappend positions [lindex $item 0] [expr {round($low + ($rank + 0.5) * $step)}]
+    incr rank
+  }
+  return $positions
+}
+
+proc fit_group {region} {
+  set box    [lindex [$region getBoundaries] 0]
+  set insts  [[lindex [$region getGroups] 0] getInsts]
+  set margin 1000
+  set new_x  [spread_positions $insts 0 [expr {[$box xMin] + $margin}] [expr {[$box xMax] - $margin}]]
+  set new_y  [spread_positions $insts 1 [$box yMin] [expr {[$box yMax] - $margin}]]
+  foreach {inst x} $new_x {
+    set target($inst) $x
+  }
+  foreach {inst y} $new_y {
+    $inst setLocation $target($inst) $y
+  }
+}
+
+foreach region [$block getRegions] {
+  fit_group $region
+}
 
 detailed_placement -max_displacement {1100 500}
+
+# ===========================================================================
+# Electrical repair
+# ===========================================================================
+
+# Repair buffers join no group, so the detailed placer would push every one
+# that lands in a fence out of it, far from its net. Each joins the group of
+# the region it was placed in.
+proc join_region_groups {} {
+  global block
+  set regions [$block getRegions]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        break
+      }
+    }
+  }
+}
+
+# Cells on the nets of the ports that match a pattern, partitions aside
+proc port_cells {pattern} {
+  global block
+  set cells {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
 
 # Synthesis buffers are sized for no wire at all, so every buffer is taken
 # out before the electrical repair rebuilds the long spine nets.
 remove_buffers
 
-estimate_parasitics -placement
-repair_design
+# ---- Leaf buffers on high-fanout nets -------------------------------------
 
-# Repair buffers join no group, so the detailed placer would push every one
-# that lands in a fence out of it, far from its net. Each joins the group of
-# the region it was placed in.
-set regions [$block getRegions]
-foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-  lassign [$inst getLocation] x y
-  foreach region $regions {
-    set box [lindex [$region getBoundaries] 0]
-    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-      [lindex [$region getGroups] 0] addInst $inst
-      break
+# The resizer extracts a net again after every buffer that it adds, which
+# took most of an hour on scan_en (11,000 loads). Every net with more than
+# four times the fanout limit therefore gets its leaf buffers here, one for
+# each run of loads along x within a region, and the resizer builds the
+# levels above them. Clock nets are left to the tree builder.
+set leaf_fanout 24
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set leaf_count  0
+
+proc build_leaves {net} {
+  global block leaf_fanout leaf_master leaf_count
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} continue
+    set group [$inst getGroup]
+    lassign [$inst getLocation] x y
+    lappend loads [list [expr {$group eq "NULL" ? "" : [$group getName]}] $x $y $iterm]
+  }
+  set loads [lsort -index 0 [lsort -integer -index 1 $loads]]
+
+  set start 0
+  while {$start < [llength $loads]} {
+    set group_name [lindex $loads $start 0]
+    set end $start
+    while {$end + 1 < [llength $loads] && $end + 1 - $start < $leaf_fanout &&
+           [lindex $loads [expr {$end + 1}] 0] eq $group_name} {
+      incr end
     }
+    set run [lrange $loads $start $end]
+
+    set sum_x 0
+    set sum_y 0
+    foreach load $run {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set leaf_net [odb::dbNet_create $block fanout_leaf_net_$leaf_count]
+    set leaf     [odb::dbInst_create $block $leaf_master fanout_leaf_$leaf_count]
+    $leaf setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach load $run {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    if {$group_name ne ""} {
+      [$block findGroup $group_name] addInst $leaf
+    }
+    incr leaf_count
+    set start [expr {$end + 1}]
   }
 }
 
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {[$net getITermCount] <= 4 * $leaf_fanout} continue
+  set clock_net 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+      set clock_net 1
+      break
+    }
+  }
+  if {!$clock_net} {
+    puts "Leaf buffers on [$net getName], [$net getITermCount] pins"
+    build_leaves $net
+  }
+}
+puts "Leaf buffers: $leaf_count"
+
+# Every switching port gets its own buffer. The lane and east port buffers
+# would land on the die edge beside the partitions, where there are no rows,
+# so they join the end regions.
+buffer_ports -inputs -outputs
+join_group [$block findGroup spine_lane_write] [port_cells {^lane_[ab]_(data|valid|chirp|frame)}]
+join_group [$block findGroup spine_east_port]  [port_cells {^out_}]
+
+estimate_parasitics -placement
+repair_design
+join_region_groups
+detailed_placement
+
+# ===========================================================================
+# Timing repair
+# ===========================================================================
+
+# Hold is repaired with a margin at both corners, because the tree and the
+# routed parasitics still move the short paths.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+join_region_groups
 detailed_placement
 
 write_db $build_dir/4_place.odb
@@ -245,17 +446,22 @@ report_tns -digits 1                                                 > $timing_r
 report_wns -digits 1                                                 >> $timing_report
 report_worst_slack -max -digits 1                                    >> $timing_report
 report_worst_slack -min -digits 1                                    >> $timing_report
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format summary -digits 1 >> $timing_report
+}
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 1 \
                                                                      >> $timing_report
+report_checks -path_delay min -group_path_count 10 -digits 1         >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_electrical.rpt
 
 # ---- East interface -------------------------------------------------------
 
 set east_report $report_dir/4_place_east.rpt
 set out_ports   [get_ports {out_data* out_range* out_doppler* out_tx* out_last out_valid}]
-report_checks -path_delay max -to $out_ports -fields {fanout} -digits 1                > $east_report
-report_checks -path_delay max -from [get_ports out_ready] -fields {fanout} -digits 1   >> $east_report
-report_checks -path_delay min -to $out_ports -digits 1                                 >> $east_report
+report_checks -path_delay max -to $out_ports -fields {fanout} -digits 1                 > $east_report
+report_checks -path_delay max -from [get_ports out_ready] -fields {fanout} -digits 1    >> $east_report
+report_checks -path_delay min -to $out_ports -digits 1                                  >> $east_report
+report_checks -path_delay min -from [get_ports out_ready] -digits 1                     >> $east_report
 
 # ---- Magnitude gather -----------------------------------------------------
 
@@ -275,10 +481,6 @@ foreach {from to} [list $mag_pins $near_flops $near_flops $center_flops $center_
   report_checks -path_delay max -from $from -to $to -fields {fanout} -digits 1 >> $gather_report
   report_checks -path_delay min -from $from -to $to -digits 1                  >> $gather_report
 }
-
-# ---- Congestion -----------------------------------------------------------
-
-global_route -allow_congestion -congestion_report_file $report_dir/4_place_congestion.rpt
 
 # ---- Area and cells -------------------------------------------------------
 

@@ -11,10 +11,14 @@ per range bin as 256-bit words. The block has 144 SRAM macros.
 
 ![rfe_channel placed](runs/rfe_channel_placed.png)
 
-The picture shows `rfe_channel` after global placement (run 3 of
-runs/partition_placement.rst): sixteen corner-turn banks in two rows of eight,
-paired face to face around 14 um channels, and the FFT engine band along the
-south edge, where the pins are.
+![rfe_top placed](runs/rfe_top_placed.png)
+
+The pictures show `rfe_channel` after placement (run 3 of
+runs/partition_placement.rst), with sixteen corner-turn banks in two rows of
+eight paired face to face around 14 um channels and the FFT engine band along
+the south edge where the pins are, and `rfe_top` (run 4 of
+runs/top_placement.rst), with the eight partitions around the spine of top
+logic.
 
 **Status: not signed off.** The RTL, testbench, reference model and
 constraints are complete, and both levels are placed. Clock trees, routing,
@@ -33,7 +37,7 @@ the run that measured it.
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | pass at both levels (top 27 of 30, 20 of 20 on c8fd4c5) | runs/mutants.rst, CI on 1be1785 |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
-| Setup at SS, 5% OCV, top | 0 ps | -737 ps after placement, stand-in abstract | runs/top_placement.rst |
+| Setup at SS, 5% OCV, top | 0 ps | -486.5 ps after placement, before timing repair | runs/top_placement.rst, run 4 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
 | Insertion delay | 595 ps | not measured | |
 | Skew, whole domain | 100 ps | not measured | |
@@ -41,7 +45,7 @@ the run that measured it.
 | SLVT share | at most 28% of cells | not measured | |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
 | Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
-| Top cells | estimate 17,000 | 36,750 at synthesis | runs/first_synthesis.rst |
+| Top cells | estimate 17,000 | 36,404 at synthesis, 39,847 placed | runs/top_placement.rst, run 4 |
 | Partition starting utilization | 54% | 54.0% | flow/scripts/check_floorplan.tcl |
 | Scan chains | at most 400 flops | 22 partition chains, stitched by placement | partition place stage |
 
@@ -92,8 +96,13 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
 - Global routing of the partition overflows over the bank columns (27,298
   overflows at 21% average usage), which must be solved before detailed
   routing.
-- The top's placed timing was measured on a stand-in partition abstract and
-  fails by 737 ps; its causes and fixes are in runs/top_placement.rst.
+- The top's placed timing fails by 486.5 ps before timing repair. The worst
+  paths are scan paths in the `func` mode, which need a written exception,
+  and the functional worst (-290.4 ps) is the deskew's release into the
+  sequencer across the spine, which needs a register stage in the RTL
+  (runs/top_placement.rst). The stage's timing repair does not yet finish in
+  reasonable time, and `make top_place` has not run to the end on the
+  present script.
 - The eleven testbench runs take about 60 s against the sign-off tool's aim of
   40 s, which will make gate-level simulation slow.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
