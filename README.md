@@ -23,8 +23,8 @@ logic.
 **Status: not signed off.** The RTL, testbench, reference model and
 constraints are complete, and both levels are placed. Clock trees, routing,
 GDS and the full sign-off run are the next work; nothing below the placement
-stage has been built. Figures come from commit `e2988cf` unless the table
-names another run.
+stage has been built. Each figure names the run or record that made it, and
+the records name their commits.
 
 ## Targets and measured results
 
@@ -35,7 +35,7 @@ the run that measured it.
 |---|---|---|---|
 | Throughput, last chirp to last word | 17,000 cycles | 16,825 cycles | `signoff --only bench`, test=workload |
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | pass at both levels (top 27 of 30, 20 of 20 on c8fd4c5) | runs/mutants.rst, CI on 1be1785 |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20 | runs/mutants.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
 | Setup at SS, 5% OCV, top | 0 ps | -486.5 ps after placement, before timing repair | runs/top_placement.rst, run 4 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
@@ -47,7 +47,7 @@ the run that measured it.
 | Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
 | Top cells | estimate 17,000 | 36,404 at synthesis, 39,847 placed | runs/top_placement.rst, run 4 |
 | Partition starting utilization | 54% | 54.0% | flow/scripts/check_floorplan.tcl |
-| Scan chains | at most 400 flops | 22 partition chains, stitched by placement | partition place stage |
+| Scan chains | at most 400 flops | 7,964 partition scan flops on 22 chains; chain lengths not yet reported | partition place stage |
 
 ## Layout of the repository
 
