@@ -24,7 +24,7 @@ module rfe_fft_twiddle_mult #(
   localparam int ROWS = 18;
 
   // =========================================================================
-  // Helpers
+  // Partial products
   // =========================================================================
 
   // Radix-4 Booth digits, {negative, double, single} for each pair of bits
