@@ -529,11 +529,14 @@ Corner-turn read       one cycle from the macro clock to the engine input
                        4-way lane select and at most about 220 um of wire
 SRAM inputs            half-cycle paths from rising-edge logic into the
                        falling-edge wrapper registers, about 370 ps of the
-                       500 ps for wire and logic
+                       500 ps for wire and logic; write and read requests are
+                       registered in each bank group's channel one cycle
+                       earlier, so these paths stay inside a group
 East outputs           350 ps inside the block (1,000 - 650), ``out_`` driven
                        straight from registers within 20 um of the east edge
 ``out_ready``          350 ps inside, to the load enables of the output stage
-                       only
+                       only: the enable of the word register's clock gate and
+                       the valid flop
 Magnitude gather       five cycles of the six allowed: partition ``mag_``
                        register, spine register under the partition, register
                        at the center, three adder levels into the decision
