@@ -56,6 +56,7 @@
       "rtl/rfe_lane_front.sv",
       "rtl/rfe_top_regs.sv",
       "rtl/rfe_window_table.sv",
+      "rtl/rfe_group_stage.sv",
       "rtl/rfe_sequencer.sv",
       "rtl/rfe_spine_cmd.sv",
       "rtl/rfe_spine_mag.sv",

@@ -101,31 +101,31 @@ The steps are listed below with the cycle at which each ends.
 ==========================================  ========  ========
 Step                                        Cycles    Ends at
 ==========================================  ========  ========
-Lane crossing, deskew and command register  8         8
-Range flush (``FLUSH_ADVANCES``)            256       264
-Doppler pass, 128 range bins x 128 chirps   16,384    16,648
-Last Doppler output (``ENGINE_LATENCY``)    140       16,788
-Magnitude, gather, decision, read, east     37        16,825
-End of the Doppler flush                    256       16,904
+Lane crossing, deskew and command register  9         9
+Range flush (``FLUSH_ADVANCES``)            256       265
+Doppler pass, 128 range bins x 128 chirps   16,384    16,649
+Last Doppler output (``ENGINE_LATENCY``)    140       16,789
+Magnitude, gather, decision, read, east     37        16,826
+End of the Doppler flush                    256       16,905
 ==========================================  ========  ========
 
 The last row overlaps the two before it, since the Doppler flush follows the
-last Doppler command. The last word is accepted at cycle 16,825, which is
+last Doppler command. The last word is accepted at cycle 16,826, which is
 the figure that the workload run prints as ``FIGURE readout_cycles`` (the
 37 cycles of the fifth row are taken from that run). The
 sequencer treats a frame as finished only when its last word has been
 accepted and its Doppler flush has ended, because the next range pass cannot
 start inside a flush and the lane FIFOs cannot hold the first samples of a
-new frame for the remaining 66 cycles. A frame that starts before that point
+new frame for the remaining 79 cycles. A frame that starts before that point
 is dropped (interface section 3). With ``out_ready`` high the flush ends
-last, at cycle 16,904, which leaves 96 cycles against the 17,000.
+last, at cycle 16,905, which leaves 95 cycles against the 17,000.
 
 Each cycle in which the Doppler pass is held adds to both figures. The budget
 therefore holds only while read-out keeps up with the engine. Read-out needs
 96 words per range bin against 128 engine outputs, and the reorder buffer
 holds two range bins, which lets read-out keep up whenever ``out_ready`` stays
 high. The engine latency may grow to 256 advances without a longer flush,
-which moves the last word to cycle 16,941. Beyond 256 the flush needs a third
+which moves the last word to cycle 16,942. Beyond 256 the flush needs a third
 block and the budget fails (8 + 384 + 16,384 + 384 = 17,160 cycles).
 
 3 Architecture
@@ -182,6 +182,9 @@ Lane FIFOs (8)         asynchronous, depth 8, Gray pointers, written through
                        a clock gate in the lane domain
 Deskew                 releases the eight heads together at a chirp marker,
                        with ``MARKER_WAIT`` (24 cycles) as the longest wait
+Group stage            one register stage that carries each released group,
+                       with the stream break and the lane resets, from the
+                       deskew at the west end to the sequencer at the center
 Sequencer              frame state, range pass, flushes, Doppler pass and the
                        lockstep ``cmd_`` stream
 Window table           128 x 16-bit coefficients, written through a clock

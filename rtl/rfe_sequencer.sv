@@ -14,7 +14,6 @@ module rfe_sequencer
   input  logic [CHANNELS*32-1:0]       grp_data,
   input  logic                         grp_first,
   input  logic                         grp_frame,
-  output logic                         grp_pop,
   input  logic                         stream_break,
   input  logic                         readout_bin_done,
   input  logic                         frame_done,
@@ -55,10 +54,8 @@ module rfe_sequencer
   // Group handling
   // =========================================================================
 
-  // Groups are taken as soon as they are offered. A group that does not
-  // belong to a capture is discarded.
-  assign grp_pop = grp_valid;
-
+  // Groups are taken as soon as they are offered, so the stage ahead pops
+  // them. A group that does not belong to a capture is discarded.
   logic frame_group;
   logic lane_reset;
   logic start;

@@ -196,18 +196,45 @@ module rfe_top
   logic [CHANNELS*32-1:0] smp_data;
   logic                   readout_bin_done;
 
+  logic                   stage_valid;
+  logic [CHANNELS*32-1:0] stage_data;
+  logic                   stage_first;
+  logic                   stage_frame;
+  logic                   stage_break;
+  logic                   stage_lane_a_reset;
+  logic                   stage_lane_b_reset;
+
+  rfe_group_stage u_group_stage (
+    .clk                (clk),
+    .rst_core           (rst_core),
+    .grp_valid          (grp_valid),
+    .grp_data           (grp_data),
+    .grp_first          (grp_first),
+    .grp_frame          (grp_frame),
+    .stream_break       (stream_break),
+    .lane_a_in_reset    (lane_a_in_reset),
+    .lane_b_in_reset    (lane_b_in_reset),
+    .grp_pop            (grp_pop),
+    .stage_valid        (stage_valid),
+    .stage_data         (stage_data),
+    .stage_first        (stage_first),
+    .stage_frame        (stage_frame),
+    .stage_break        (stage_break),
+    .stage_lane_a_reset (stage_lane_a_reset),
+    .stage_lane_b_reset (stage_lane_b_reset)
+  );
+
   rfe_sequencer u_sequencer (
     .clk              (clk),
     .rst_core         (rst_core),
     .cfg_enable       (cfg_enable),
-    .lane_a_in_reset  (lane_a_in_reset),
-    .lane_b_in_reset  (lane_b_in_reset),
-    .grp_valid        (grp_valid),
-    .grp_data         (grp_data),
-    .grp_first        (grp_first),
-    .grp_frame        (grp_frame),
-    .grp_pop          (grp_pop),
-    .stream_break     (stream_break),
+    .lane_a_in_reset  (stage_lane_a_reset),
+    .lane_b_in_reset  (stage_lane_b_reset),
+    .grp_valid        (stage_valid),
+    .grp_data         (stage_data),
+    .grp_first        (stage_first),
+    .grp_frame        (stage_frame),
+    .stream_break     (stage_break),
     .readout_bin_done (readout_bin_done),
     .frame_done       (frame_done),
     .win_addr         (win_seq_addr),

@@ -90,3 +90,10 @@ A global route of run 4 (5 congestion iterations, ``clk`` skipped) ended
 with 15,978 overflows in 7,702 gcells, nearly all horizontal and at x below
 100 um, where the lane pins converge on the lane FIFO fence. The picture
 ``rfe_top_placed.png`` is drawn from run 4's database.
+
+After run 4 the deskew's release reaches the sequencer through a register
+stage of its own (``rfe_group_stage``), which also carries the stream break
+and the lane resets so their order with the groups is kept. The testbench
+passes on it (17 of 17 items, readout 16,826 cycles, one more than before).
+The top has not been placed again since, so the effect on the -290.4 ps
+path is not measured.

@@ -16,6 +16,7 @@ TOP_RTL = $(addprefix $(PROJECT_ROOT)/rtl/, \
             rfe_top_regs.sv \
             rfe_ring_node.sv \
             rfe_window_table.sv \
+            rfe_group_stage.sv \
             rfe_sequencer.sv \
             rfe_readout.sv \
             rfe_spine_cmd.sv \

@@ -33,7 +33,7 @@ the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, last chirp to last word | 17,000 cycles | 16,825 cycles | `signoff --only bench`, test=workload |
+| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | `signoff --only bench`, test=workload |
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20 | runs/mutants.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
@@ -98,9 +98,9 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
   routing.
 - The top's placed timing fails by 486.5 ps before timing repair. The worst
   paths are scan paths in the `func` mode, which need a written exception,
-  and the functional worst (-290.4 ps) is the deskew's release into the
-  sequencer across the spine, which needs a register stage in the RTL
-  (runs/top_placement.rst). The stage's timing repair does not yet finish in
+  and the functional worst (-290.4 ps) was the deskew's release into the
+  sequencer across the spine, which now has a register stage in the RTL but
+  has not been placed again (runs/top_placement.rst). The stage's timing repair does not yet finish in
   reasonable time, and `make top_place` has not run to the end on the
   present script.
 - The eleven testbench runs take about 60 s against the sign-off tool's aim of
