@@ -84,8 +84,9 @@ of its sources changes. `build/` is not committed.
 
 ## Test
 
-The test command is `make -j4 ci`, which `.ci/run` calls; it took 17 min 46 s
-in a clean clone of 1be1785, and every part passed. It runs
+The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
+with an empty HOME it passed in 17 min 46 s on 1be1785 and in 19 min 54 s on
+32a1546. It runs
 `signoff run --only lock,design,bench,mutants` at both levels, the partition
 flow through global placement with `signoff run --early` on the placed
 database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
