@@ -95,5 +95,18 @@ After run 4 the deskew's release reaches the sequencer through a register
 stage of its own (``rfe_group_stage``), which also carries the stream break
 and the lane resets so their order with the groups is kept. The testbench
 passes on it (17 of 17 items, readout 16,826 cycles, one more than before).
-The top has not been placed again since, so the effect on the -290.4 ps
-path is not measured.
+Run 5 placed that RTL (9928227) with the same hand-run script as
+run 4, again without timing repair, and was timed with the same constraints.
+Every path through the sequencer now meets setup (worst +7.0 ps, into
+``u_window_table.seq_coef``). The scan paths still lead at -486.5 ps, and the
+functional worst is now the output FIFO's credit return::
+
+   Endpoint                                   Required  Actual   Slack
+   scan_out[207] (output)                       500.00  986.54  -486.54
+   u_out_fifo/credit_return (clk)               929.00 1289.97  -360.97
+   wns max -486.54   tns max -42846.18   worst slack min 7.06
+
+The credit return carries a freed FIFO entry from the east end back to the
+read-out at the center in one cycle, the same kind of spine crossing as the
+deskew's release, and is the next RTL fix. The setup TNS grew from -19.8 to
+-42.8 ns between the runs; its cause was not analysed.

@@ -37,7 +37,7 @@ the run that measured it.
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20 | runs/mutants.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
-| Setup at SS, 5% OCV, top | 0 ps | -486.5 ps after placement, before timing repair | runs/top_placement.rst, run 4 |
+| Setup at SS, 5% OCV, top | 0 ps | -486.5 ps after placement (scan paths in func), functional -361.0 ps, before timing repair | runs/top_placement.rst, run 5 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
 | Insertion delay | 595 ps | not measured | |
 | Skew, whole domain | 100 ps | not measured | |
@@ -98,10 +98,11 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
   overflows at 21% average usage), which must be solved before detailed
   routing.
 - The top's placed timing fails by 486.5 ps before timing repair. The worst
-  paths are scan paths in the `func` mode, which need a written exception,
-  and the functional worst (-290.4 ps) was the deskew's release into the
-  sequencer across the spine, which now has a register stage in the RTL but
-  has not been placed again (runs/top_placement.rst). The stage's timing repair does not yet finish in
+  paths are scan paths in the `func` mode, which need a written exception.
+  The deskew's release into the sequencer now crosses the spine in a stage
+  of its own and meets timing; the functional worst (-361.0 ps) is the
+  output FIFO's credit return from the east end to the read-out, the same
+  kind of crossing (runs/top_placement.rst, run 5). The stage's timing repair does not yet finish in
   reasonable time, and `make top_place` has not run to the end on the
   present script.
 - The eleven testbench runs take about 60 s against the sign-off tool's aim of
