@@ -193,7 +193,7 @@ Band decision          35-bit channel sum, eight band powers, least-cost
                        rotation for each bin position
 Read-out               ``rd_`` requests, with a credit count of the output
                        FIFO
-Output FIFO            as deep as the read round trip (about 10 words),
+Output FIFO            as deep as the read round trip (11 words),
                        written through a clock gate
 East register          256-bit word and tags at the east edge
 Ring node              as in the partition, with the top registers

@@ -106,12 +106,24 @@ module rfe_readout
   // Output credits
   // =========================================================================
 
+  // The credit comes from the output FIFO at the east end of the spine and
+  // is registered here before it counts, so the crossing is a plain wire.
+  logic credit_return_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      credit_return_q <= 1'b0;
+    end else begin
+      credit_return_q <= credit_return;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_core) begin
       credit_q <= CREDIT_W'(FIFO_DEPTH);
-    end else if (issue & ~credit_return) begin
+    end else if (issue & ~credit_return_q) begin
       credit_q <= credit_q - 1'b1;
-    end else if (~issue & credit_return) begin
+    end else if (~issue & credit_return_q) begin
       credit_q <= credit_q + 1'b1;
     end
   end

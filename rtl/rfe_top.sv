@@ -41,8 +41,9 @@ module rfe_top
   localparam int RETURN_DELAY   = 1 + RD_LATENCY + 2;
 
   // One word for each cycle of the credit loop (request register, return,
-  // pop and credit return), so that a request can leave every cycle
-  localparam int OUT_FIFO_DEPTH = RETURN_DELAY + 4;
+  // pop, credit return and its register at the read-out), so that a request
+  // can leave every cycle
+  localparam int OUT_FIFO_DEPTH = RETURN_DELAY + 5;
 
   // =========================================================================
   // Resets
