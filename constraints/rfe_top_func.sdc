@@ -75,6 +75,11 @@ set_input_delay  {*}$clk_reference -min 0   [get_ports scan_in*]
 set_output_delay {*}$clk_reference -max 500 [get_ports scan_out*]
 set_output_delay {*}$clk_reference -min 0   [get_ports scan_out*]
 
+# Scan data are ignored while scan_en is low, and the partitions' chains of falling-edge SRAM input registers start and end half a cycle from the ports
+set_false_path -setup -from [get_ports scan_in*]
+# Scan data are ignored while scan_en is low, and the partitions' chains of falling-edge SRAM input registers start and end half a cycle from the ports
+set_false_path -setup -to [get_ports scan_out*]
+
 # ---- Raw resets -----------------------------------------------------------
 
 # rst_n is asynchronous and reaches only two-stage synchronizers, so it is bounded without a hold check

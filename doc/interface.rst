@@ -100,7 +100,9 @@ Port                              Width  Dir  Clock           Function
 
 S is ``TOP_SCAN_PORTS`` in ``rfe_pkg``. Chains 0 to ``TOP_SCAN_CHAINS`` - 1
 are the top's own, and each partition's chains follow, channel 0 first. The
-RTL ties ``scan_out`` low. The chains are stitched in the layout.
+RTL ties ``scan_out`` low. The chains are stitched in the layout. While
+``scan_en`` is low, ``scan_in`` is ignored and ``scan_out`` has no defined
+value.
 
 3 Capture lanes
 ===============

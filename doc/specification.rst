@@ -581,6 +581,16 @@ chains. The partition's ring ports, ``scan_en`` and scan ports have no pin
 registers and are timed directly at 100 MHz. In the ``shift`` mode all clocks
 run at 100 MHz with ``scan_en`` at 1.
 
+In the ``func`` mode the setup of the scan data ports is not timed at either
+level, and their hold is. The exception is exact for two reasons. With
+``scan_en`` held at 0, the multiplexer of every scan flip-flop selects its
+functional input, so ``scan_in`` reaches no state. Sign-off's equivalence
+check holds ``scan_en`` at 0 and compares the scan netlist with the RTL, in
+which ``scan_in`` has no load and ``scan_out`` is constant. The interface
+gives ``scan_out`` no defined value in that mode, so no receiver samples it.
+Without the exception, the chains of falling-edge SRAM input registers would
+need their scan data within half a cycle of the ports.
+
 13 Verification
 ===============
 

@@ -110,3 +110,69 @@ The credit return carries a freed FIFO entry from the east end back to the
 read-out at the center in one cycle, the same kind of spine crossing as the
 deskew's release, and is the next RTL fix. The setup TNS grew from -19.8 to
 -42.8 ns between the runs; its cause was not analysed.
+
+Run 6: constraints for the scan ports, credit register, full stage
+=================================================================
+
+Three changes went into run 6. The top's functional SDC now states the
+same exception as the partition's for the scan data ports: their setup is
+not timed in the ``func`` mode and their hold is (the reason and its
+argument are in section 12 of the specification). The read-out registers
+the output FIFO's credit before counting it (a8793e8), with one more FIFO
+word for the longer credit loop; the bench gives 17 of 17 items and
+readout_cycles 16,826, as before. The place stage stitches the top's own 32
+chains by location, one clock domain each, and its repair steps print their
+progress. Run 6 is ``make top_place`` to the end, timing repair included,
+on the synthesis of a8793e8 (37,500 cells, the eight partitions aside) and the partition's views of
+bb452a1.
+
+The chains came out as follows::
+
+   Scan flops: 11542, synchronizer flops kept: 168
+   Scan chain  0: clk        370 flops      (chains 0 to 24 hold 370 or 371)
+   Scan chain 25: lane_a_clk 373 flops      (chains 25 to 27)
+   Scan chain 28: lane_b_clk 373 flops      (chains 28 to 30)
+   Scan chain 31: ring_clk    35 flops
+
+Timing repair started from 843 failing endpoints and ended clean after
+1,028 iterations, in about six minutes::
+
+   Iter | Removed | Resized | Inserted | Cloned |   WNS    |  Worst endpoint
+      0 |       0 |       0 |        0 |      0 | -268.488 |  u_out_fifo/credit_return
+   final|      13 |     164 |       11 |      2 |    1.175 |  u_band_decision/min_pair_q[2][4]
+   [INFO RSZ-0046] Found 323 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 43 hold buffers.
+
+The first line's worst path is the FIFO's own credit register, fed by the
+east port's pop, which resizing fixed. The results after the stage, at SS
+with 5% OCV, 30 ps uncertainty and ideal clocks, are below.
+
+======================================  ===============  ===============
+Item                                    Run 5            Run 6
+======================================  ===============  ===============
+WNS / TNS at SS (ps)                    -486.5 / -42,846  0.0 / 0.0
+Worst setup slack (ps)                  -486.5           +1.2
+Worst hold at SS and FF (ps)            +7.06            +10.0
+``out_`` outputs, worst setup (ps)      not recorded     +123.9
+``out_ready`` setup (ps)                not recorded     +195.2
+Cells placed (taps and macros aside)    about 39,800     41,250
+======================================  ===============  ===============
+
+The magnitude gather's stages had +468.3 ps (spine to center), +177.2 ps
+(center to pair sum), +224.2 ps (pair to quad) and +352.0 ps (quad to channel
+sum) of setup slack. The partition pin to spine stage still reads +6,199 ps,
+the implausible ``mag_`` arc of the partition's placed views noted for
+run 4.
+
+Two faults were left. The stage failed after writing its database, on
+``report_cell_usage`` with a redirection that the command does not take; the
+reports now go through ``tee``, and the area and static IR drop were taken
+in a separate session on the saved database. That IR estimate (bumps at
+50 um, partitions' current left out) gave a worst drop of 168 mV on VDD,
+26.7%, in 378 of 40,300 nodes, all in the rows next to the partitions: the
+grid's 1 um halo around each partition leaves those rails without vias to
+the M5 straps. The electrical report lists 402 slew misses, the worst
+1,610 ps, on the nets from the north pins (``ring_``, ``scan_``, ``rst_n``)
+down the center channel to the spine, where the taps' 12 um halo had left
+no rows for buffers. Run 7 keeps rows in the channels and 1.08 um from
+each partition.

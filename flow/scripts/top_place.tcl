@@ -18,13 +18,6 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_max_fanout 24 [current_design]
 
-# The scan data ports carry no function in this mode, and the partitions'
-# falling-edge chains leave them half a cycle, which no repair can meet.
-# Their setup belongs to the shift mode, so it is dropped here and hold is
-# kept.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to   [get_ports scan_out*]
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -265,6 +258,127 @@ foreach region [$block getRegions] {
 detailed_placement -max_displacement {1100 500}
 
 # ===========================================================================
+# Scan chains
+# ===========================================================================
+
+# Name of the port that clocks a net, through any clock gates
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+}
+
+# Flops are ordered along a serpentine of 10 um columns, so every chain
+# covers one compact stretch of the spine
+proc serpentine {insts strip_width} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set strip [expr {$x / $strip_width}]
+    set along [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# One clock domain per chain. Each domain gets the chains that its flops
+# need at 400 a chain, and clk takes the rest. Within a chain the
+# falling-edge flops come first, so that no chain needs a lockup latch.
+set chain_count [expr {[llength [get_ports scan_in*]] - 8 * [llength [get_pins u_channel0/scan_in*]]}]
+array set domain_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend domain_flops([clock_port [[$inst findITerm CLK] getNet]]) $inst
+}
+
+set domains    [lsort [array names domain_flops]]
+set free       $chain_count
+set used_flops 0
+foreach domain $domains {
+  set domain_chains($domain) [expr {([llength $domain_flops($domain)] + 399) / 400}]
+  if {$domain ne "clk"} {
+    incr free -$domain_chains($domain)
+  }
+}
+set domain_chains(clk) $free
+if {$domain_chains(clk) < ([llength $domain_flops(clk)] + 399) / 400} {
+  error "The top's $chain_count chains cannot hold its scan flops at 400 a chain"
+}
+
+set strip_width [expr {10 * $dbu}]
+set chains      {}
+foreach domain $domains {
+  set ordered [serpentine $domain_flops($domain) $strip_width]
+  set total   [llength $ordered]
+  set count   $domain_chains($domain)
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set flops [lrange $ordered [expr {$piece * $total / $count}] [expr {($piece + 1) * $total / $count - 1}]]
+    set falling {}
+    set rising  {}
+    foreach inst $flops {
+      if {[string match SDFL* [[$inst getMaster] getName]]} {
+        lappend falling $inst
+      } else {
+        lappend rising $inst
+      }
+    }
+    lappend chains [list $domain [concat $falling $rising]]
+  }
+}
+
+set chain 0
+foreach item $chains {
+  lassign $item domain flops
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL tied the port low. A tie cell left without loads is removed.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net  [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  } elseif {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbNet_destroy $tie_net
+  }
+  puts [format "Scan chain %2d: %-10s %3d flops" $chain $domain [llength $flops]]
+  if {[llength $flops] > 400} {
+    error "Scan chain $chain holds [llength $flops] flops, over 400"
+  }
+  incr chain
+}
+
+# ===========================================================================
 # Electrical repair
 # ===========================================================================
 
@@ -401,8 +515,8 @@ detailed_placement
 # Hold is repaired with a margin at both corners, because the tree and the
 # routed parasitics still move the short paths.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 10 -allow_setup_violations -verbose
 join_region_groups
 detailed_placement
 
@@ -484,8 +598,8 @@ foreach {from to} [list $mag_pins $near_flops $near_flops $center_flops $center_
 
 # ---- Area and cells -------------------------------------------------------
 
-report_design_area > $report_dir/4_place_area.rpt
-report_cell_usage  >> $report_dir/4_place_area.rpt
+tee -quiet -file $report_dir/4_place_area.rpt {report_design_area}
+tee -quiet -file $report_dir/4_place_cells.rpt {report_cell_usage}
 
 # ---- Static IR drop -------------------------------------------------------
 
