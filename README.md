@@ -16,7 +16,7 @@ per range bin as 256-bit words. The block has 144 SRAM macros.
 The pictures show `rfe_channel` after placement (run 3 of
 runs/partition_placement.rst), with sixteen corner-turn banks in two rows of
 eight paired face to face around 14 um channels and the FFT engine band along
-the south edge where the pins are, and `rfe_top` (run 4 of
+the south edge where the pins are, and `rfe_top` (run 6 of
 runs/top_placement.rst), with the eight partitions around the spine of top
 logic.
 
@@ -37,7 +37,7 @@ the run that measured it.
 | Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20 | runs/mutants.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
-| Setup at SS, 5% OCV, top | 0 ps | -486.5 ps after placement (scan paths in func), functional -361.0 ps, before timing repair | runs/top_placement.rst, run 5 |
+| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps (worst +1.2 ps) after placement with timing repair, ideal clocks | runs/top_placement.rst, run 6 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
 | Insertion delay | 595 ps | not measured | |
 | Skew, whole domain | 100 ps | not measured | |
@@ -45,9 +45,9 @@ the run that measured it.
 | SLVT share | at most 28% of cells | not measured | |
 | Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
 | Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
-| Top cells | estimate 17,000 | 36,404 at synthesis, 39,847 placed | runs/top_placement.rst, run 4 |
+| Top cells | estimate 17,000 | 37,500 at synthesis, 41,250 placed (taps aside) | runs/top_placement.rst, run 6 |
 | Partition starting utilization | 54% | 54.0% | flow/scripts/check_floorplan.tcl |
-| Scan chains | at most 400 flops | 7,964 partition scan flops on 22 chains; chain lengths not yet reported | partition place stage |
+| Scan chains | at most 400 flops | top: 11,542 flops on 32 chains, at most 374 each; partition: 7,964 flops on 22 chains, lengths not yet reported | runs/top_placement.rst, run 6; partition place stage |
 
 ## Layout of the repository
 
@@ -97,14 +97,11 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
 - Global routing of the partition overflows over the bank columns (27,298
   overflows at 21% average usage), which must be solved before detailed
   routing.
-- The top's placed timing fails by 486.5 ps before timing repair. The worst
-  paths are scan paths in the `func` mode, which need a written exception.
-  The deskew's release into the sequencer now crosses the spine in a stage
-  of its own and meets timing; the functional worst (-361.0 ps) is the
-  output FIFO's credit return from the east end to the read-out, the same
-  kind of crossing (runs/top_placement.rst, run 5). The stage's timing repair does not yet finish in
-  reasonable time, and `make top_place` has not run to the end on the
-  present script.
+- The top's placed database of run 6 has 402 slew misses on the nets from
+  the north pins down the center channel, where no rows were left for
+  buffers, and a placement-stage IR estimate of 26.7% on VDD in the rows
+  beside the partitions, whose rails had no vias to the M5 straps. Run 7
+  keeps rows in the channels and 1.08 um from each partition.
 - The eleven testbench runs take about 60 s against the sign-off tool's aim of
   40 s, which will make gate-level simulation slow.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
