@@ -88,7 +88,21 @@ module rfe_east_port
   );
 
   always_ff @(posedge output_clk) begin
-    {out_data, out_range, out_doppler, out_tx, out_last} <= skid_valid_q ? skid_q : head_word;
+    {out_data, out_range, out_doppler, out_tx} <= skid_valid_q ? skid_q[WORD_W-1:1] : head_word[WORD_W-1:1];
+  end
+
+  // The last-word flag has a reset and is cleared with out_valid, so it is
+  // never unknown while no word has been shown
+  logic next_last;
+
+  assign next_last = skid_valid_q ? skid_q[0] : head_valid & head_word[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      out_last <= 1'b0;
+    end else if (load) begin
+      out_last <= next_last;
+    end
   end
 
   // =========================================================================
