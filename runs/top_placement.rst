@@ -176,3 +176,44 @@ the M5 straps. The electrical report lists 402 slew misses, the worst
 down the center channel to the spine, where the taps' 12 um halo had left
 no rows for buffers. Run 7 keeps rows in the channels and 1.08 um from
 each partition.
+
+Run 7: rows in the channels
+===========================
+
+Run 7 changed the floorplan only. The taps' halo around each partition went
+from 12 um to 1.08 um, so rows now stand in the 10 um channels and up to
+1.08 um from every partition. The nets from the north pins can then be
+buffered in the center channel, and the rows beside the partitions sit
+outside the grid's 1 um halo. The detailed placer failed at first on 71
+long-wire buffers that the electrical repair had put over the partitions::
+
+   [INFO DPL-0034] Detailed placement failed on the following 71 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+so that step now allows them 200 um of displacement to reach a channel or
+the spine (the largest move was 115.4 um). The results are compared below.
+
+======================================  ===============  ===============
+Item                                    Run 6            Run 7
+======================================  ===============  ===============
+WNS / TNS at SS (ps)                    0.0 / 0.0        0.0 / 0.0
+Worst setup slack (ps)                  +1.2             +0.2
+Worst hold at SS and FF (ps)            +10.0            +10.1
+Slew misses, worst (ps over 320)        402, 1,290       157, 252
+IR estimate, VDD worst                  26.7%            1.12%
+IR estimate, VSS worst                  22.3%            34.0%
+======================================  ===============  ===============
+
+The VDD drop fell as expected, but the VSS drop rose, again in the first
+spine row over each south partition (214 mV at y = 231.12 um). The core
+grid's M5 straps start only at y = 231.64 um, beyond the halo, so the first
+row's VSS rail at 231.12 um still has no via. Run 8 starts the rows at
+1.62 um from the partitions, on the first rail that the straps reach.
+
+The remaining slew misses are nets from the north pins whose long-wire
+buffers were moved to the two ends of a 225 um run over a partition. The
+placement estimate uses the platform's average of 32 ohm/um for signal
+wire, against 12.5 ohm/um on M7, where such a run is routed, so the misses
+are judged again after global routing. These figures rest on the partition's
+placed views with ideal clocks, and the IR figures on the placement-stage
+analysis, which leaves out the partitions' current.

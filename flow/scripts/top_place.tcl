@@ -506,7 +506,11 @@ join_group [$block findGroup spine_east_port]  [port_cells {^out_}]
 estimate_parasitics -placement
 repair_design
 join_region_groups
-detailed_placement
+
+# Long-wire buffers on the nets from the north pins land over the
+# partitions, where there are no rows. The detailed placer takes each to the
+# nearest row within 200 um, which is a channel or the spine.
+detailed_placement -max_displacement {3700 740}
 
 # ===========================================================================
 # Timing repair
