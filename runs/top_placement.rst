@@ -180,7 +180,8 @@ each partition.
 Run 7: rows in the channels
 ===========================
 
-Run 7 changed the floorplan only. The taps' halo around each partition went
+Run 7 placed the synthesis of run 6 (a8793e8) and changed the floorplan
+only. The taps' halo around each partition went
 from 12 um to 1.08 um, so rows now stand in the 10 um channels and up to
 1.08 um from every partition. The nets from the north pins can then be
 buffered in the center channel, and the rows beside the partitions sit
