@@ -58,7 +58,7 @@ A lane reset alone leaves a Doppler pass and its read-out in progress
 untouched. A capture that it aborts produces no output words and sets
 ``STATUS.capture_abort``. No transfer is accepted on a port while the logic
 behind it is in reset. A lane sample with its valid bit high before its first
-accepted edge is dropped without a flag. ``out_valid`` is low from the third
+accepted edge is dropped without a flag. ``out_valid`` and ``out_last`` are low from the third
 ``clk`` edge after ``rst_n`` falls, because the raw reset reaches the logic
 only through its synchronizer.
 
