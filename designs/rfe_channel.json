@@ -77,12 +77,10 @@
     "instance": "dut.u_channel0",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
       "+test=config_b",
       "+test=ambiguous",
       "+test=reset_core",
-      "+test=reset_lane_a",
-      "+test=reset_lane_b",
+      "+test=reset_lane",
       "+test=reset_ring",
       "+test=skew",
       "+test=ring",

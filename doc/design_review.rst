@@ -61,7 +61,7 @@ closed.
      - Every reset is synchronized into each domain that shares a crossing,
        both halves are reset together, and the minimum pulse and first
        accepted transfer are stated (specification section 5).
-     - ``test=reset_core``, ``test=reset_lane_a``, ``test=reset_lane_b``,
+     - ``test=reset_core``, ``test=reset_lane``,
        ``test=reset_ring``.
    * - DR-5
      - serious
@@ -83,7 +83,7 @@ closed.
        five times.
      - An engine output is valid only in the cycle after an advance. The
        decision and the packer count outputs.
-     - ``test=backpressure``.
+     - ``test=reset_core``, whose second frame runs under back-pressure.
    * - DR-7
      - moderate
      - Pin registers on every partition port shift partition k's ring
@@ -98,8 +98,8 @@ closed.
        full and lose a sample, and the PHY cannot be stalled.
      - Accepted skew is two samples at any phase of the PHY clocks, with
        depth 8.
-     - ``test=skew`` at two samples and the worst phase, and beyond it with
-       the stated error.
+     - ``test=workload`` at two samples and the worst phase, and
+       ``test=skew`` beyond it with the stated error.
    * - DR-9
      - moderate
      - With one source point per bump, the bank array (about 1.25 W/mm^2)
@@ -140,4 +140,4 @@ closed.
      - ``MARKER_WAIT`` (24 cycles) with discard and a new search, and a
        capture starts only when all eight aligned heads carry the frame
        marker.
-     - ``test=reset_lane_a``, ``test=skew``.
+     - ``test=reset_lane``, ``test=skew``.

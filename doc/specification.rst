@@ -609,22 +609,26 @@ and compares each word with the model. Its runs are listed below.
 ======================  ============================================================
 Run                     Checks
 ======================  ============================================================
-``test=workload``       sustained frames, ``FIGURE readout_cycles``, power activity,
-                        targets in range bins 32 to 95 and several bands, a strong
+``test=workload``       sustained frames with two samples of skew at the worst PHY
+                        phase, ``FIGURE readout_cycles``, power activity, targets
+                        in range bins 32 to 95 and several bands, a strong
                         (-6 dBFS) and a weak (-55 dBFS) target in one frame
-``test=backpressure``   ``out_ready`` low in the middle of a run of eight
 ``test=reset_core``     core reset in mid-Doppler-pass, transfer at the first
-                        accepted edge, then a full frame
-``test=reset_lane_a``   lane A reset in mid-capture, transfer at the first accepted
-                        edge, Doppler pass untouched
-``test=reset_lane_b``   the same for lane B
+                        accepted edge, then a full frame with ``out_ready`` low in
+                        the middle of runs of eight
+``test=reset_lane``     lane A reset in one capture and lane B in the next, each
+                        with a transfer at the first accepted edge, then both PHYs
+                        reset during a Doppler pass, which is left untouched
 ``test=reset_ring``     ring reset during a command, configuration kept, shift at
                         the first accepted edge
-``test=skew``           two samples of skew at the worst PHY phase, and beyond it
+``test=skew``           skew beyond two samples (marker timeout), then recovery
+                        at two samples
 ``test=ring``           write and read back each register of the nine nodes
-``test=errors``         dropped frame, marker error, marker timeout, lane overflow
+``test=errors``         marker error, missing marker, lane overflow,
+                        ``CONTROL.enable``, window saturation
 ``test=config_b``       a second code, empty bands, shifts and window
-``test=ambiguous``      empty bands four apart, ``STATUS.code_ambiguous``
+``test=ambiguous``      empty bands four apart, ``STATUS.code_ambiguous``, and a
+                        frame dropped during its read-out
 ======================  ============================================================
 
 ``signoff run`` checks the testbench on RTL and netlists, coverage, mutants,

@@ -16,13 +16,15 @@ record. The bar is 90% of lines and of branches at each level.
 ==========
 
 Both levels were above the bar before this change. The table gives the
-figures of the sign-off tool.
+figures of the sign-off tool. The top's counts grew between the two
+measurements because its east port gained the reset of ``out_last`` in
+68658ca.
 
 ===============  ===========  =======================  ====================
 Level            Testbench    Lines                    Branches
 ===============  ===========  =======================  ====================
 ``rfe_top``      a8793e8      99.81% (1,056 of 1,058)  99.40% (500 of 503)
-``rfe_top``      this record  99.81% (1,056 of 1,058)  99.80% (502 of 503)
+``rfe_top``      this record  99.81% (1,062 of 1,064)  99.80% (507 of 508)
 ``rfe_channel``  a8793e8      100% (632 of 632)        99.36% (309 of 311)
 ``rfe_channel``  this record  100% (632 of 632)        100% (311 of 311)
 ===============  ===========  =======================  ====================
@@ -53,7 +55,7 @@ Lines 151 and 152 of the sequencer cannot be reached from the top's ports::
 
 They are the default arm of the frame-state case. The state register is loaded
 only by reset and by the six named arms, so its two spare codes never occur.
-It is left uncovered, and no exclusion is needed while the bar is met.
+They are left uncovered, and no exclusion is needed while the bar is met.
 
 2 Run time
 ==========
@@ -151,13 +153,13 @@ with some headroom on the machine.
 =========
 
 ``signoff run ... --only mutants -j 3`` was run once at each level on the
-testbench of this record. The table compares it with the results of
+testbench of this record. The table compares it with the last results in
 runs/mutants.rst.
 
 ===============  ==========================  ==========================  ================================
 Level            Before                      This record                 Survivors
 ===============  ==========================  ==========================  ================================
-``rfe_top``      27 of 30, 20 of 20          TOPRESULT                   17: spine read request stuck at 1
+``rfe_top``      29 of 30, 20 of 20          29 of 30, 20 of 20          17: spine read request stuck at 1
 ``rfe_channel``  29 of 30, 18 of 20          30 of 30, 18 of 20          99 and 106, as in runs/mutants.rst
 ===============  ==========================  ==========================  ================================
 
@@ -170,4 +172,5 @@ changes a top port.
 Gate-level simulation (``gatesim``) was not run with this testbench, and the
 unit testbench ``tb/rfe_fft_engine_tb.sv``, which sign-off does not use, was
 not run either. The bench, coverage and mutant checks of both levels passed
-on the RTL of 68658ca.
+on the RTL of 68658ca, except the partition's coverage, which was taken just
+before that commit's change to the top's east port, outside the partition.

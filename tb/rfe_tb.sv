@@ -18,10 +18,12 @@ module rfe_tb;
 
   localparam real RING_PERIOD_NS = 10.0;
 
-  // Ring traffic with no frame in flight runs with clk at 250 MHz, where a
-  // command still completes by the fourth ring_clk edge and costs a quarter
-  // of the simulation time
-  localparam real SLOW_CLK_PERIOD_NS = 4.0;
+  // Ring traffic with no frame in flight runs with clk at 4.5 ns, the
+  // longest period for which the handshake is specified, and lanes that
+  // carry no samples run at their nominal 200 MHz. Every clock edge costs
+  // about the same simulation time, busy or idle.
+  localparam real SLOW_CLK_PERIOD_NS  = 4.5;
+  localparam real IDLE_LANE_PERIOD_NS = 5.0;
 
   localparam logic [7:0] TOP_ID      = 8'h00;
   localparam logic [7:0] TOP_CONTROL = 8'h01;
@@ -226,20 +228,27 @@ module rfe_tb;
   real clk_period_ns;
   real base_period_ns;
   real lane_period_ns;
+  real stream_period_ns;
   real lane_a_phase_ns;
   real lane_b_phase_ns;
   real ring_phase_ns;
   longint clk_cycles;
 
+  // Each PHY takes up a new period at its own rising edge. The phase
+  // between the two PHYs, modulo the stream period, then survives a change
+  // to the idle period and back.
   task automatic run_lane_clock(input int phy, input real phase_ns);
+    real period_ns;
+
     #(phase_ns * 1ns);
     forever begin
+      period_ns = lane_period_ns;
       if (phy == 0) lane_a_clk = 1'b1;
       else          lane_b_clk = 1'b1;
-      #(lane_period_ns / 2.0 * 1ns);
+      #(period_ns / 2.0 * 1ns);
       if (phy == 0) lane_a_clk = 1'b0;
       else          lane_b_clk = 1'b0;
-      #(lane_period_ns / 2.0 * 1ns);
+      #(period_ns / 2.0 * 1ns);
     end
   endtask
 
@@ -433,22 +442,25 @@ module rfe_tb;
   // Both PHYs begin at their next falling edge, so the first sample is taken
   // at the rising edge after that
   task automatic start_stream(input int chirps);
-    stream_chirps = chirps;
-    phy_edge[0]   = 0;
-    phy_edge[1]   = 0;
-    phy_mode[0]   = PHY_STREAM;
-    phy_mode[1]   = PHY_STREAM;
+    lane_period_ns = stream_period_ns;
+    stream_chirps  = chirps;
+    phy_edge[0]    = 0;
+    phy_edge[1]    = 0;
+    phy_mode[0]    = PHY_STREAM;
+    phy_mode[1]    = PHY_STREAM;
   endtask
 
   task automatic start_phy_stream(input int phy, input int chirps);
-    stream_chirps = chirps;
-    phy_edge[phy] = 0;
-    phy_mode[phy] = PHY_STREAM;
+    lane_period_ns = stream_period_ns;
+    stream_chirps  = chirps;
+    phy_edge[phy]  = 0;
+    phy_mode[phy]  = PHY_STREAM;
   endtask
 
   task automatic wait_stream_done();
     while (phy_mode[0] == PHY_STREAM || phy_mode[1] == PHY_STREAM)
       #(lane_period_ns * 1ns);
+    lane_period_ns = IDLE_LANE_PERIOD_NS;
   endtask
 
   // Returns just after the falling edge at which the PHY drives the given
@@ -654,39 +666,57 @@ module rfe_tb;
     return chain;
   endfunction
 
+  // Chain contents shifted out by the last exchange. Only one process uses
+  // the ring at a time.
+  ring_chain_t responses;
+
+  // Exchanges run in a process of their own, because a task is expanded at
+  // every call, and the shift loop at each of about 70 calls made the bench
+  // slow to build.
+  ring_chain_t exchange_commands;
+  bit          exchange_update;
+  event        exchange_start;
+  event        exchange_done;
+
   // Node 0 is the top, node c + 1 is u_channel c. ring_out shows bit 31 of
   // the last node, so the chain leaves and enters most significant bit first.
-  task automatic ring_exchange(input ring_chain_t commands, input bit update,
-                               output ring_chain_t contents);
-    logic [287:0] bits_in;
+  always begin
     logic [287:0] bits_out;
 
-    bits_in = commands;
+    @(exchange_start);
     for (int i = 287; i >= 0; i--) begin
       @(negedge ring_clk);
       bits_out[i] = ring_out;
-      ring_in     = bits_in[i];
+      ring_in     = exchange_commands[i / 32][i % 32];
       ring_shift  = 1'b1;
     end
     @(negedge ring_clk);
     ring_shift = 1'b0;
     ring_in    = 1'b0;
-    if (update) begin
+    if (exchange_update) begin
       ring_update = 1'b1;
       @(negedge ring_clk);
       ring_update = 1'b0;
       repeat (7) @(negedge ring_clk);
     end
-    contents = bits_out;
+    responses = bits_out;
+    -> exchange_done;
+  end
+
+  task automatic ring_exchange(input ring_chain_t commands, input bit update);
+    exchange_commands = commands;
+    exchange_update   = update;
+    -> exchange_start;
+    @(exchange_done);
   endtask
 
   // Commands go in with an update, the responses of the previous issue come out
-  task automatic ring_issue(input ring_chain_t commands, output ring_chain_t responses);
-    ring_exchange(commands, 1'b1, responses);
+  task automatic ring_issue(input ring_chain_t commands);
+    ring_exchange(commands, 1'b1);
   endtask
 
-  task automatic ring_collect(output ring_chain_t responses);
-    ring_exchange('0, 1'b0, responses);
+  task automatic ring_collect();
+    ring_exchange('0, 1'b0);
   endtask
 
   // Only the top node's 32 bits are shifted. The other nodes then hold
@@ -709,8 +739,8 @@ module rfe_tb;
     repeat (6) @(negedge ring_clk);
   endtask
 
-  task automatic expect_node(input ring_chain_t responses, input int node, input logic [7:0] address,
-                             input logic [21:0] value, input string what);
+  task automatic expect_node(input int node, input logic [7:0] address, input logic [21:0] value,
+                             input string what);
     logic [31:0] wanted;
 
     wanted = {2'b01, address, value};
@@ -719,46 +749,43 @@ module rfe_tb;
                      responses[node], wanted));
   endtask
 
-  task automatic expect_channels(input ring_chain_t responses, input logic [7:0] address,
-                                 input logic [21:0] value, input string what);
+  task automatic expect_channels(input logic [7:0] address, input logic [21:0] value,
+                                 input string what);
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, address, value, what);
+      expect_node(c + 1, address, value, what);
   endtask
 
   // Top STATUS after a frame, FRAMES, each partition's flags, then a W1C
-  // clear of every flag
-  task automatic check_frame_status(input int frames);
-    ring_chain_t responses;
-
+  // clear of every flag. Flags other than the case's are given in extra.
+  task automatic check_frame_status(input int frames, input logic [21:0] extra = 22'd0);
     set_clk_period(SLOW_CLK_PERIOD_NS);
-    ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(CH_STATUS)), responses);
-    ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(CH_SHIFT)), responses);
-    expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS");
+    ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(CH_STATUS)));
+    ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(CH_SHIFT)));
+    expect_node(0, TOP_STATUS, case_top_status() | extra, "STATUS");
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_STATUS, case_channel_status(c), "STATUS");
+      expect_node(c + 1, CH_STATUS, case_channel_status(c), "STATUS");
 
-    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h7f), ring_write(CH_STATUS, 22'h3)), responses);
-    expect_node(responses, 0, TOP_FRAMES, 22'(frames), "FRAMES");
-    expect_channels(responses, CH_SHIFT, case_shift(), "SHIFT");
+    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h7f), ring_write(CH_STATUS, 22'h3)));
+    expect_node(0, TOP_FRAMES, 22'(frames), "FRAMES");
+    expect_channels(CH_SHIFT, case_shift(), "SHIFT");
 
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS after clear");
-    expect_channels(responses, CH_STATUS, 22'd0, "STATUS after clear");
+    ring_collect();
+    expect_node(0, TOP_STATUS, case_top_status(), "STATUS after clear");
+    expect_channels(CH_STATUS, 22'd0, "STATUS after clear");
     set_clk_period(base_period_ns);
   endtask
 
   // Top STATUS flags under a mask, then a W1C clear
   task automatic check_flags(input logic [21:0] flags, input logic [21:0] mask);
-    ring_chain_t responses;
     logic [21:0] wanted;
 
     wanted = (flags | case_top_status()) & mask;
-    ring_issue(chain_of(ring_read(TOP_STATUS), 32'd0), responses);
-    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h3f), 32'd0), responses);
+    ring_issue(chain_of(ring_read(TOP_STATUS), 32'd0));
+    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h3f), 32'd0));
     if (responses[0][31:22] !== {2'b01, TOP_STATUS} || (responses[0][21:0] & mask) !== wanted)
       fail($sformatf("top STATUS response %h, expected %h under mask %h", responses[0], wanted, mask));
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_STATUS, case_top_status(), "STATUS after clear");
+    ring_collect();
+    expect_node(0, TOP_STATUS, case_top_status(), "STATUS after clear");
   endtask
 
   // The same with no frame in flight
@@ -770,7 +797,6 @@ module rfe_tb;
 
   // CODE, EMPTY and SHIFT of the case, then the WINDOW entries that differ
   task automatic write_case_config();
-    ring_chain_t responses;
     int          written;
     bit          registers_differ;
     bit          window_differs;
@@ -785,14 +811,13 @@ module rfe_tb;
     set_clk_period(SLOW_CLK_PERIOD_NS);
 
     if (registers_differ) begin
-      ring_issue(chain_of(ring_write(TOP_CODE, case_code()), ring_write(CH_SHIFT, case_shift())),
-                 responses);
-      ring_issue(chain_of(ring_write(TOP_EMPTY, case_empty()), ring_read(CH_SHIFT)), responses);
-      expect_node(responses, 0, TOP_CODE, case_code(), "CODE write");
-      expect_channels(responses, CH_SHIFT, case_shift(), "SHIFT write");
-      ring_collect(responses);
-      expect_node(responses, 0, TOP_EMPTY, case_empty(), "EMPTY write");
-      expect_channels(responses, CH_SHIFT, case_shift(), "SHIFT read");
+      ring_issue(chain_of(ring_write(TOP_CODE, case_code()), ring_write(CH_SHIFT, case_shift())));
+      ring_issue(chain_of(ring_write(TOP_EMPTY, case_empty()), ring_read(CH_SHIFT)));
+      expect_node(0, TOP_CODE, case_code(), "CODE write");
+      expect_channels(CH_SHIFT, case_shift(), "SHIFT write");
+      ring_collect();
+      expect_node(0, TOP_EMPTY, case_empty(), "EMPTY write");
+      expect_channels(CH_SHIFT, case_shift(), "SHIFT read");
     end
 
     written = 0;
@@ -804,13 +829,13 @@ module rfe_tb;
     end
 
     if (written > 0) begin
-      ring_issue(chain_of(ring_read(TOP_WINDOW), ring_read(CH_ID)), responses);
-      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd63), ring_read(CH_ID)), responses);
-      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd127), ring_read(CH_ID)), responses);
-      expect_node(responses, 0, TOP_WINDOW + 8'd63, case_window(63), "WINDOW[63]");
-      ring_collect(responses);
-      expect_node(responses, 0, TOP_WINDOW + 8'd127, case_window(127), "WINDOW[127]");
-      expect_channels(responses, CH_ID, CHANNEL_ID_VALUE, "ID");
+      ring_issue(chain_of(ring_read(TOP_WINDOW), ring_read(CH_ID)));
+      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd63), ring_read(CH_ID)));
+      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd127), ring_read(CH_ID)));
+      expect_node(0, TOP_WINDOW + 8'd63, case_window(63), "WINDOW[63]");
+      ring_collect();
+      expect_node(0, TOP_WINDOW + 8'd127, case_window(127), "WINDOW[127]");
+      expect_channels(CH_ID, CHANNEL_ID_VALUE, "ID");
     end
     set_clk_period(base_period_ns);
   endtask
@@ -860,10 +885,13 @@ module rfe_tb;
     wait_frames(1, 3 * READOUT_LIMIT);
   endtask
 
+  // The frame carries two samples of skew at the worst phase of the PHY
+  // clocks. The figure counts from the last sample of the latest lane.
   task automatic test_workload();
     longint last_sample;
     longint readout_cycles;
 
+    set_skew(0, 1, 0, 0, 2, 2, 1, 2);
     run_frame_case();
     last_sample    = last_sample_cycle[0] > last_sample_cycle[1] ? last_sample_cycle[0]
                                                                  : last_sample_cycle[1];
@@ -871,12 +899,6 @@ module rfe_tb;
     $display("FIGURE readout_cycles %0d", readout_cycles);
     if (frames_done != 1 || readout_cycles > READOUT_LIMIT)
       fail($sformatf("read-out took %0d cycles, limit %0d", readout_cycles, READOUT_LIMIT));
-    check_frame_status(1);
-  endtask
-
-  task automatic test_backpressure();
-    backpressure = 1'b1;
-    run_frame_case();
     check_frame_status(1);
   endtask
 
@@ -891,12 +913,22 @@ module rfe_tb;
     if (case_top_status()[CODE_AMBIGUOUS] !== 1'b1)
       fail("the ambiguous case does not expect STATUS.code_ambiguous");
     gap_after = 3;
-    run_frame_case();
-    check_frame_status(1);
+    write_case_config();
+    start_stream(CHIRPS);
+    wait_stream_done();
+    frames_allowed = 1;
+
+    // A frame that starts during the read-out is dropped whole, including
+    // the chirps that arrive after the read-out has ended
+    wait_words(9000);
+    start_stream(24);
+    wait_stream_done();
+    if (frames_done != 1)
+      fail("the frame was not read out before the dropped frame ended");
+    check_frame_status(1, 22'd1 << FRAME_DROP);
   endtask
 
   task automatic test_reset_core();
-    ring_chain_t responses;
     ring_chain_t scratch;
 
     // First frame, with SCRATCH written while it is captured
@@ -905,10 +937,10 @@ module rfe_tb;
     for (int c = 0; c < CHANNELS; c++)
       scratch[c+1] = ring_write(CH_SCRATCH, 22'h155555 ^ (22'h1 << c));
     scratch[0] = ring_read(TOP_CONTROL);
-    ring_issue(scratch, responses);
-    ring_collect(responses);
+    ring_issue(scratch);
+    ring_collect();
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_SCRATCH, 22'h155555 ^ (22'h1 << c), "SCRATCH write");
+      expect_node(c + 1, CH_SCRATCH, 22'h155555 ^ (22'h1 << c), "SCRATCH write");
     wait_stream_done();
     frames_allowed = 1;
 
@@ -938,83 +970,94 @@ module rfe_tb;
       end
       begin
         repeat (3) @(posedge ring_clk);
-        ring_issue(chain_of(ring_read(TOP_ID), ring_read(CH_SCRATCH)), responses);
-        ring_collect(responses);
-        expect_node(responses, 0, TOP_ID, TOP_ID_VALUE, "ID after core reset");
-        expect_channels(responses, CH_SCRATCH, 22'd0, "SCRATCH after core reset");
+        ring_issue(chain_of(ring_read(TOP_ID), ring_read(CH_SCRATCH)));
+        ring_collect();
+        expect_node(0, TOP_ID, TOP_ID_VALUE, "ID after core reset");
+        expect_channels(CH_SCRATCH, 22'd0, "SCRATCH after core reset");
       end
     join
 
+    // The frame after the reset is read out under back-pressure
+    backpressure = 1'b1;
     wait_stream_done();
     frames_allowed = 1;
     wait_frames(1, 3 * READOUT_LIMIT);
     check_frame_status(1);
   endtask
 
-  task automatic test_reset_lane(input int phy);
+  // Lane A is reset in the middle of one capture and lane B in the middle
+  // of the next. Both are reset again during the Doppler pass of the frame
+  // that follows.
+  task automatic test_reset_lane();
     logic [21:0] mask;
+    int          abort_chirp [2] = '{10, 40};
 
-    // Lane reset in the middle of a capture
     write_case_config();
     start_stream(CHIRPS);
-    wait_stream_sample(10 * SAMPLES + 45);
-    wait_lane_negedge(phy);
-    #0.1ns;
-    phy_mode[1 - phy] = PHY_IDLE;
-    pulse_lane_reset(phy, 28.0);
+    for (int phy = 0; phy < 2; phy++) begin
+      wait_stream_sample((lead_chirps + abort_chirp[phy]) * SAMPLES + 45);
+      wait_lane_negedge(phy);
+      #0.1ns;
+      phy_mode[1 - phy] = PHY_IDLE;
+      pulse_lane_reset(phy, 28.0);
 
-    // Samples from the first accepted edge on. Two chirps flush the aborted
-    // capture, then a short frame and the full one follow.
-    repeat (3) wait_lane_posedge(phy);
-    lost_chirps = 3;
-    lead_chirps = 2 + lost_chirps;
-    start_stream(CHIRPS);
+      // Samples from the first accepted edge on. Two chirps flush the
+      // aborted capture, then a short frame and the full one follow.
+      repeat (3) wait_lane_posedge(phy);
+      lost_chirps = 3;
+      lead_chirps = 2 + lost_chirps;
+      start_stream(CHIRPS);
 
-    // A second reset of the same PHY covers the short frame's first chirp
-    // marker and ends 300 ns into that chirp, while the other PHY streams on.
-    // Its chirp 0 markers are discarded, and chirp 1 aligns without a frame
-    // marker, so no capture starts before the full frame.
-    wait_phy_edge(phy, 2 * chirp_edges() - 12);
-    set_lane_reset(phy, 1'b0);
-    wait_phy_edge(phy, 2 * chirp_edges() + 120);
-    set_lane_reset(phy, 1'b1);
+      // A second reset of the same PHY covers the short frame's first chirp
+      // marker and ends 300 ns into that chirp, while the other PHY streams
+      // on. Its chirp 0 markers are discarded, and chirp 1 aligns without a
+      // frame marker, so no capture starts before the full frame.
+      wait_phy_edge(phy, 2 * chirp_edges() - 12);
+      set_lane_reset(phy, 1'b0);
+      wait_phy_edge(phy, 2 * chirp_edges() + 120);
+      set_lane_reset(phy, 1'b1);
 
-    // The other PHY may time out or overflow on its held chirp 0 markers at
-    // 400 MHz, so those flags are not judged here.
-    mask = ALL_FLAGS & ~(22'd1 << MARKER_TIMEOUT)
-           & ~(22'd1 << (phy == 0 ? LANE_B_OVERFLOW : LANE_A_OVERFLOW));
-    check_flags(22'd1 << CAPTURE_ABORT, mask);
+      // The other PHY may time out or overflow on its held chirp 0 markers
+      // at 400 MHz, so those flags are not judged here
+      mask = ALL_FLAGS & ~(22'd1 << MARKER_TIMEOUT)
+             & ~(22'd1 << (phy == 0 ? LANE_B_OVERFLOW : LANE_A_OVERFLOW));
+      check_flags(22'd1 << CAPTURE_ABORT, mask);
+    end
     wait_stream_done();
     frames_allowed = 1;
     lead_chirps    = 0;
     lost_chirps    = 0;
 
-    // Lane reset during the Doppler pass, with junk until the first accepted edge
-    wait_words(5000);
-    pulse_lane_reset(phy, 31.0);
-    repeat (3) wait_lane_posedge(phy);
-    phy_mode[phy] = PHY_IDLE;
+    // Lane resets during the Doppler pass, with junk until the first
+    // accepted edge
+    wait_words(3000);
+    pulse_lane_reset(0, 31.0);
+    repeat (3) wait_lane_posedge(0);
+    phy_mode[0] = PHY_IDLE;
+    wait_words(7000);
+    pulse_lane_reset(1, 31.0);
+    repeat (3) wait_lane_posedge(1);
+    phy_mode[1] = PHY_IDLE;
 
     wait_frames(1, 3 * READOUT_LIMIT);
     check_frame_status(1);
   endtask
 
   task automatic test_reset_ring();
-    ring_chain_t responses;
     ring_chain_t commands;
 
     // Configuration other than the reset values
     for (int c = 0; c < CHANNELS; c++)
       commands[c+1] = ring_write(CH_SCRATCH, 22'h2a0f0f + 22'(c * 4663));
     commands[0] = ring_write(TOP_CODE, 22'h1b3a5);
-    ring_issue(commands, responses);
+    ring_issue(commands);
     for (int c = 0; c < CHANNELS; c++)
       commands[c+1] = ring_write(CH_SHIFT, 22'h30 + 22'(c));
     commands[0] = ring_write(TOP_EMPTY, 22'h0d);
-    ring_issue(commands, responses);
-    ring_issue(chain_of(ring_write(TOP_WINDOW + 8'd5, 22'h1234), ring_read(CH_ID)), responses);
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_WINDOW + 8'd5, 22'h1234, "WINDOW[5] write");
+    ring_issue(commands);
+    ring_issue(chain_of(ring_write(TOP_WINDOW + 8'd5, 22'h1234), ring_read(CH_ID)));
+    ring_collect();
+    expect_node(0, TOP_WINDOW + 8'd5, 22'h1234, "WINDOW[5] write");
 
     // Ring reset in the middle of a shift. Shifting goes on through the
     // third ring_clk edge after release, and none of it may be accepted.
@@ -1033,20 +1076,20 @@ module rfe_tb;
     repeat (3) @(posedge ring_clk);
 
     // The first access at the fourth edge finds the shift registers clear
-    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_SCRATCH)), responses);
+    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_SCRATCH)));
     if (responses !== '0)
       fail($sformatf("ring not clear after ring reset: %h", responses));
-    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_read(CH_SHIFT)), responses);
-    expect_node(responses, 0, TOP_CODE, 22'h1b3a5, "CODE after ring reset");
+    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_read(CH_SHIFT)));
+    expect_node(0, TOP_CODE, 22'h1b3a5, "CODE after ring reset");
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_SCRATCH, 22'h2a0f0f + 22'(c * 4663), "SCRATCH after ring reset");
-    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd5), ring_read(CH_ID)), responses);
-    expect_node(responses, 0, TOP_EMPTY, 22'h0d, "EMPTY after ring reset");
+      expect_node(c + 1, CH_SCRATCH, 22'h2a0f0f + 22'(c * 4663), "SCRATCH after ring reset");
+    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd5), ring_read(CH_ID)));
+    expect_node(0, TOP_EMPTY, 22'h0d, "EMPTY after ring reset");
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_SHIFT, 22'h30 + 22'(c), "SHIFT after ring reset");
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_WINDOW + 8'd5, 22'h1234, "WINDOW[5] after ring reset");
-    expect_channels(responses, CH_ID, CHANNEL_ID_VALUE, "ID after ring reset");
+      expect_node(c + 1, CH_SHIFT, 22'h30 + 22'(c), "SHIFT after ring reset");
+    ring_collect();
+    expect_node(0, TOP_WINDOW + 8'd5, 22'h1234, "WINDOW[5] after ring reset");
+    expect_channels(CH_ID, CHANNEL_ID_VALUE, "ID after ring reset");
   endtask
 
   // Register data for the ring run: its own value for each node, and the
@@ -1066,41 +1109,40 @@ module rfe_tb;
   endfunction
 
   task automatic test_ring();
-    ring_chain_t responses;
     ring_chain_t commands;
     logic [21:0] empty;
     int          window_index [4] = '{0, 42, 85, 127};
 
-    // clk runs at 250 MHz except while lanes stream. The clk half then needs
+    // clk runs at 4.5 ns except while lanes stream. The clk half then needs
     // more than one ring_clk period to execute a command, so a node that
     // loads its response before the acknowledge returns stale data.
 
     // Reset values, and zero at unused addresses
-    ring_issue(chain_of(ring_read(TOP_ID), ring_read(CH_ID)), responses);
-    ring_issue(chain_of(ring_read(TOP_CONTROL), ring_read(CH_SHIFT)), responses);
-    expect_node(responses, 0, TOP_ID, TOP_ID_VALUE, "ID");
-    expect_channels(responses, CH_ID, CHANNEL_ID_VALUE, "ID");
-    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_STATUS)), responses);
-    expect_node(responses, 0, TOP_CONTROL, CONTROL_RESET, "CONTROL reset");
-    expect_channels(responses, CH_SHIFT, SHIFT_RESET, "SHIFT reset");
-    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_read(CH_SCRATCH)), responses);
-    expect_node(responses, 0, TOP_CODE, CODE_RESET, "CODE reset");
-    expect_channels(responses, CH_STATUS, 22'd0, "STATUS reset");
-    ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(8'h04)), responses);
-    expect_node(responses, 0, TOP_EMPTY, EMPTY_RESET, "EMPTY reset");
-    expect_channels(responses, CH_SCRATCH, 22'd0, "SCRATCH reset");
-    ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(8'hff)), responses);
-    expect_node(responses, 0, TOP_STATUS, 22'd0, "STATUS reset");
-    expect_channels(responses, 8'h04, 22'd0, "unused address");
-    ring_issue(chain_of(ring_read(8'h06), ring_read(8'h80)), responses);
-    expect_node(responses, 0, TOP_FRAMES, 22'd0, "FRAMES reset");
-    expect_channels(responses, 8'hff, 22'd0, "unused address");
-    ring_issue(chain_of(ring_read(TOP_WINDOW), ring_read(8'h40)), responses);
-    expect_node(responses, 0, 8'h06, 22'd0, "unused address");
-    expect_channels(responses, 8'h80, 22'd0, "unused address");
-    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd127), ring_read(8'h7f)), responses);
-    expect_node(responses, 0, TOP_WINDOW, WINDOW_RESET, "WINDOW[0] reset");
-    expect_channels(responses, 8'h40, 22'd0, "unused address");
+    ring_issue(chain_of(ring_read(TOP_ID), ring_read(CH_ID)));
+    ring_issue(chain_of(ring_read(TOP_CONTROL), ring_read(CH_SHIFT)));
+    expect_node(0, TOP_ID, TOP_ID_VALUE, "ID");
+    expect_channels(CH_ID, CHANNEL_ID_VALUE, "ID");
+    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_STATUS)));
+    expect_node(0, TOP_CONTROL, CONTROL_RESET, "CONTROL reset");
+    expect_channels(CH_SHIFT, SHIFT_RESET, "SHIFT reset");
+    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_read(CH_SCRATCH)));
+    expect_node(0, TOP_CODE, CODE_RESET, "CODE reset");
+    expect_channels(CH_STATUS, 22'd0, "STATUS reset");
+    ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(8'h04)));
+    expect_node(0, TOP_EMPTY, EMPTY_RESET, "EMPTY reset");
+    expect_channels(CH_SCRATCH, 22'd0, "SCRATCH reset");
+    ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(8'hff)));
+    expect_node(0, TOP_STATUS, 22'd0, "STATUS reset");
+    expect_channels(8'h04, 22'd0, "unused address");
+    ring_issue(chain_of(ring_read(8'h06), ring_read(8'h80)));
+    expect_node(0, TOP_FRAMES, 22'd0, "FRAMES reset");
+    expect_channels(8'hff, 22'd0, "unused address");
+    ring_issue(chain_of(ring_read(TOP_WINDOW), ring_read(8'h40)));
+    expect_node(0, 8'h06, 22'd0, "unused address");
+    expect_channels(8'h80, 22'd0, "unused address");
+    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'd127), ring_read(8'h7f)));
+    expect_node(0, TOP_WINDOW, WINDOW_RESET, "WINDOW[0] reset");
+    expect_channels(8'h40, 22'd0, "unused address");
 
     // Two complementary phases through every writable field. A write
     // response carries the register's value after the write.
@@ -1108,91 +1150,91 @@ module rfe_tb;
       for (int c = 0; c < CHANNELS; c++)
         commands[c+1] = ring_write(CH_SCRATCH, pattern(c + 1, phase));
       commands[0] = ring_write(TOP_CONTROL, pattern(0, phase));
-      ring_issue(commands, responses);
+      ring_issue(commands);
       if (phase == 0) begin
-        expect_node(responses, 0, TOP_WINDOW + 8'd127, WINDOW_RESET, "WINDOW[127] reset");
-        expect_channels(responses, 8'h7f, 22'd0, "unused address");
+        expect_node(0, TOP_WINDOW + 8'd127, WINDOW_RESET, "WINDOW[127] reset");
+        expect_channels(8'h7f, 22'd0, "unused address");
       end else begin
-        expect_node(responses, 0, TOP_STATUS, ambiguous_flag(empty), "STATUS.code_ambiguous");
+        expect_node(0, TOP_STATUS, ambiguous_flag(empty), "STATUS.code_ambiguous");
         for (int c = 0; c < CHANNELS; c++)
-          expect_node(responses, c + 1, CH_SHIFT, (pattern(c + 1, 0) >> 3) & SHIFT_MASK, "SHIFT read");
+          expect_node(c + 1, CH_SHIFT, (pattern(c + 1, 0) >> 3) & SHIFT_MASK, "SHIFT read");
       end
 
       for (int c = 0; c < CHANNELS; c++)
         commands[c+1] = ring_write(CH_SHIFT, pattern(c + 1, phase) >> 3);
       commands[0] = ring_write(TOP_CODE, pattern(0, phase) >> 1);
-      ring_issue(commands, responses);
-      expect_node(responses, 0, TOP_CONTROL, pattern(0, phase) & CONTROL_MASK, "CONTROL write");
+      ring_issue(commands);
+      expect_node(0, TOP_CONTROL, pattern(0, phase) & CONTROL_MASK, "CONTROL write");
       for (int c = 0; c < CHANNELS; c++)
-        expect_node(responses, c + 1, CH_SCRATCH, pattern(c + 1, phase), "SCRATCH write");
+        expect_node(c + 1, CH_SCRATCH, pattern(c + 1, phase), "SCRATCH write");
 
       empty = phase[0] ? ~22'h00001d : 22'h00001d;
-      ring_issue(chain_of(ring_write(TOP_EMPTY, empty), ring_read(CH_SCRATCH)), responses);
-      expect_node(responses, 0, TOP_CODE, (pattern(0, phase) >> 1) & CODE_MASK, "CODE write");
+      ring_issue(chain_of(ring_write(TOP_EMPTY, empty), ring_read(CH_SCRATCH)));
+      expect_node(0, TOP_CODE, (pattern(0, phase) >> 1) & CODE_MASK, "CODE write");
       for (int c = 0; c < CHANNELS; c++)
-        expect_node(responses, c + 1, CH_SHIFT, (pattern(c + 1, phase) >> 3) & SHIFT_MASK, "SHIFT write");
+        expect_node(c + 1, CH_SHIFT, (pattern(c + 1, phase) >> 3) & SHIFT_MASK, "SHIFT write");
 
-      ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(CH_SHIFT)), responses);
-      expect_node(responses, 0, TOP_EMPTY, empty & EMPTY_MASK, "EMPTY write");
+      ring_issue(chain_of(ring_read(TOP_STATUS), ring_read(CH_SHIFT)));
+      expect_node(0, TOP_EMPTY, empty & EMPTY_MASK, "EMPTY write");
       for (int c = 0; c < CHANNELS; c++)
-        expect_node(responses, c + 1, CH_SCRATCH, pattern(c + 1, phase), "SCRATCH read");
+        expect_node(c + 1, CH_SCRATCH, pattern(c + 1, phase), "SCRATCH read");
     end
 
     // Read-back, and writes to read-only and unused addresses
-    ring_issue(chain_of(ring_read(TOP_CONTROL), ring_write(CH_ID, pattern(9, 0))), responses);
-    expect_node(responses, 0, TOP_STATUS, ambiguous_flag(empty), "STATUS.code_ambiguous");
+    ring_issue(chain_of(ring_read(TOP_CONTROL), ring_write(CH_ID, pattern(9, 0))));
+    expect_node(0, TOP_STATUS, ambiguous_flag(empty), "STATUS.code_ambiguous");
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_SHIFT, (pattern(c + 1, 1) >> 3) & SHIFT_MASK, "SHIFT read");
-    ring_issue(chain_of(ring_read(TOP_CODE), ring_write(8'h05, pattern(10, 0))), responses);
-    expect_node(responses, 0, TOP_CONTROL, pattern(0, 1) & CONTROL_MASK, "CONTROL read");
-    expect_channels(responses, CH_ID, CHANNEL_ID_VALUE, "ID after write");
-    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_write(CH_STATUS, 22'h3)), responses);
-    expect_node(responses, 0, TOP_CODE, (pattern(0, 1) >> 1) & CODE_MASK, "CODE read");
-    expect_channels(responses, 8'h05, 22'd0, "unused address after write");
-    ring_issue(chain_of(ring_write(TOP_ID, pattern(11, 0)), ring_read(CH_ID)), responses);
-    expect_node(responses, 0, TOP_EMPTY, empty & EMPTY_MASK, "EMPTY read");
-    expect_channels(responses, CH_STATUS, 22'd0, "STATUS after write");
-    ring_issue(chain_of(ring_write(TOP_FRAMES, pattern(12, 0)), 32'd0), responses);
-    expect_node(responses, 0, TOP_ID, TOP_ID_VALUE, "ID after write");
-    ring_issue(chain_of(ring_write(8'h07, pattern(13, 0)), 32'd0), responses);
-    expect_node(responses, 0, TOP_FRAMES, 22'd0, "FRAMES after write");
+      expect_node(c + 1, CH_SHIFT, (pattern(c + 1, 1) >> 3) & SHIFT_MASK, "SHIFT read");
+    ring_issue(chain_of(ring_read(TOP_CODE), ring_write(8'h05, pattern(10, 0))));
+    expect_node(0, TOP_CONTROL, pattern(0, 1) & CONTROL_MASK, "CONTROL read");
+    expect_channels(CH_ID, CHANNEL_ID_VALUE, "ID after write");
+    ring_issue(chain_of(ring_read(TOP_EMPTY), ring_write(CH_STATUS, 22'h3)));
+    expect_node(0, TOP_CODE, (pattern(0, 1) >> 1) & CODE_MASK, "CODE read");
+    expect_channels(8'h05, 22'd0, "unused address after write");
+    ring_issue(chain_of(ring_write(TOP_ID, pattern(11, 0)), ring_read(CH_ID)));
+    expect_node(0, TOP_EMPTY, empty & EMPTY_MASK, "EMPTY read");
+    expect_channels(CH_STATUS, 22'd0, "STATUS after write");
+    ring_issue(chain_of(ring_write(TOP_FRAMES, pattern(12, 0)), 32'd0));
+    expect_node(0, TOP_ID, TOP_ID_VALUE, "ID after write");
+    ring_issue(chain_of(ring_write(8'h07, pattern(13, 0)), 32'd0));
+    expect_node(0, TOP_FRAMES, 22'd0, "FRAMES after write");
 
     // code_ambiguous follows EMPTY and is not cleared by a write of one
-    ring_issue(chain_of(ring_write(TOP_EMPTY, 22'h29), 32'd0), responses);
-    expect_node(responses, 0, 8'h07, 22'd0, "unused address after write");
-    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h7f), 32'd0), responses);
-    ring_issue(chain_of(ring_write(TOP_EMPTY, 22'h12), 32'd0), responses);
-    expect_node(responses, 0, TOP_STATUS, 22'd1 << CODE_AMBIGUOUS, "STATUS.code_ambiguous after W1C");
-    ring_issue(chain_of(ring_read(TOP_STATUS), 32'd0), responses);
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_STATUS, 22'd0, "STATUS.code_ambiguous with e1 = e2");
+    ring_issue(chain_of(ring_write(TOP_EMPTY, 22'h29), 32'd0));
+    expect_node(0, 8'h07, 22'd0, "unused address after write");
+    ring_issue(chain_of(ring_write(TOP_STATUS, 22'h7f), 32'd0));
+    ring_issue(chain_of(ring_write(TOP_EMPTY, 22'h12), 32'd0));
+    expect_node(0, TOP_STATUS, 22'd1 << CODE_AMBIGUOUS, "STATUS.code_ambiguous after W1C");
+    ring_issue(chain_of(ring_read(TOP_STATUS), 32'd0));
+    ring_collect();
+    expect_node(0, TOP_STATUS, 22'd0, "STATUS.code_ambiguous with e1 = e2");
 
     // WINDOW over the full field width, written with top-only shifts
     for (int i = 0; i < 4; i++)
       ring_write_top(TOP_WINDOW + 8'(window_index[i]), pattern(i, i));
     for (int i = 0; i < 4; i++) begin
-      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'(window_index[i])), 32'd0), responses);
+      ring_issue(chain_of(ring_read(TOP_WINDOW + 8'(window_index[i])), 32'd0));
       if (i > 0)
-        expect_node(responses, 0, TOP_WINDOW + 8'(window_index[i-1]), pattern(i - 1, i - 1) & WINDOW_MASK,
+        expect_node(0, TOP_WINDOW + 8'(window_index[i-1]), pattern(i - 1, i - 1) & WINDOW_MASK,
                     "WINDOW read");
     end
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_WINDOW + 8'(window_index[3]), pattern(3, 3) & WINDOW_MASK, "WINDOW read");
+    ring_collect();
+    expect_node(0, TOP_WINDOW + 8'(window_index[3]), pattern(3, 3) & WINDOW_MASK, "WINDOW read");
 
     // STATUS W1C. Chirp markers on lane A alone time out, and the first
     // timeout after reset is not flagged, so two chirps are sent.
-    ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0), responses);
+    ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0));
     phy_mode[1] = PHY_IDLE;
     set_clk_period(base_period_ns);
     start_phy_stream(0, 2);
     wait_stream_done();
     wait_clk(200);
     set_clk_period(SLOW_CLK_PERIOD_NS);
-    ring_issue(chain_of(ring_write(TOP_STATUS, ALL_FLAGS ^ (22'd1 << MARKER_TIMEOUT)), 32'd0), responses);
-    ring_issue(chain_of(ring_write(TOP_STATUS, 22'd1 << MARKER_TIMEOUT), 32'd0), responses);
-    expect_node(responses, 0, TOP_STATUS, 22'd1 << MARKER_TIMEOUT, "STATUS W1C of other flags");
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_STATUS, 22'd0, "STATUS W1C");
+    ring_issue(chain_of(ring_write(TOP_STATUS, ALL_FLAGS ^ (22'd1 << MARKER_TIMEOUT)), 32'd0));
+    ring_issue(chain_of(ring_write(TOP_STATUS, 22'd1 << MARKER_TIMEOUT), 32'd0));
+    expect_node(0, TOP_STATUS, 22'd1 << MARKER_TIMEOUT, "STATUS W1C of other flags");
+    ring_collect();
+    expect_node(0, TOP_STATUS, 22'd0, "STATUS W1C");
 
     // An update together with a shift is ignored
     commands = chain_of(ring_write(TOP_CODE, 22'h0a5a5), ring_write(CH_SCRATCH, 22'h3c3c3c));
@@ -1206,13 +1248,13 @@ module rfe_tb;
     ring_shift  = 1'b0;
     ring_update = 1'b0;
     repeat (6) @(negedge ring_clk);
-    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_SCRATCH)), responses);
+    ring_issue(chain_of(ring_read(TOP_CODE), ring_read(CH_SCRATCH)));
     if (responses !== commands)
       fail($sformatf("update with shift was executed: %h", responses));
-    ring_collect(responses);
-    expect_node(responses, 0, TOP_CODE, (pattern(0, 1) >> 1) & CODE_MASK, "CODE after ignored update");
+    ring_collect();
+    expect_node(0, TOP_CODE, (pattern(0, 1) >> 1) & CODE_MASK, "CODE after ignored update");
     for (int c = 0; c < CHANNELS; c++)
-      expect_node(responses, c + 1, CH_SCRATCH, pattern(c + 1, 1), "SCRATCH after ignored update");
+      expect_node(c + 1, CH_SCRATCH, pattern(c + 1, 1), "SCRATCH after ignored update");
   endtask
 
   task automatic test_skew();
@@ -1226,31 +1268,45 @@ module rfe_tb;
     check_idle_flags(22'd1 << MARKER_TIMEOUT, (22'd1 << MARKER_TIMEOUT) | (22'd1 << FRAME_DROP)
                      | (22'd1 << CAPTURE_ABORT));
 
-    // Two samples at the worst phase: the frame is exact
+    // Every lane then searches again from its next marker, and chirps at two
+    // samples of skew pass without a flag. Captures are off, since these
+    // chirps make no frame.
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+    ring_issue(chain_of(ring_write(TOP_CONTROL, 22'd0), 32'd0));
+    set_clk_period(base_period_ns);
     set_skew(0, 1, 0, 0, 2, 2, 1, 2);
-    start_stream(CHIRPS);
+    start_stream(4);
     wait_stream_done();
-    frames_allowed = 1;
-    wait_frames(1, 3 * READOUT_LIMIT);
-    check_frame_status(1);
+    wait_clk(300);
+    check_idle_flags(22'd0, ALL_FLAGS);
   endtask
 
-  task automatic test_errors();
-    ring_chain_t responses;
-    logic [21:0] mask;
+  // Coefficients of 0xffff at two sample positions double the samples of
+  // chirp 5 of the workload case there, which exceed half scale in some
+  // channels only. Any other coefficient of the run is 0x8000, which never
+  // saturates.
+  localparam int BOOSTED_FIRST  = 3;
+  localparam int BOOSTED_SECOND = 39;
 
-    // A frame that starts during the read-out is dropped whole, including
-    // the chirps that arrive after the read-out has ended
-    write_case_config();
-    start_stream(CHIRPS);
-    wait_stream_done();
-    frames_allowed = 1;
-    start_stream(64);
-    wait_stream_done();
-    if (frames_done != 1)
-      fail("the first frame was not read out before the dropped frame ended");
-    wait_frames(1, 3 * READOUT_LIMIT);
-    check_idle_flags(22'd1 << FRAME_DROP, ALL_FLAGS);
+  function automatic bit window_saturates(input int lane, input int samples);
+    logic signed [15:0] part;
+    longint             value;
+
+    for (int n = 0; n < samples; n++) begin
+      if (n % SAMPLES == BOOSTED_FIRST || n % SAMPLES == BOOSTED_SECOND) begin
+        for (int half = 0; half < 2; half++) begin
+          part  = case_sample(n, lane)[16*half +: 16];
+          value = (longint'(part) * 65535 + 16384) >>> 15;
+          if (value > 32767 || value < -32768)
+            return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_errors();
+    logic [21:0] mask;
 
     // A chirp marker at a wrong sample aborts the capture
     mask = ALL_FLAGS ^ (22'd1 << MARKER_TIMEOUT);
@@ -1284,18 +1340,52 @@ module rfe_tb;
 
     // No capture starts with CONTROL.enable clear, so a lane reset finds
     // nothing to abort
-    ring_issue(chain_of(ring_write(TOP_CONTROL, 22'd0), 32'd0), responses);
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+    ring_issue(chain_of(ring_write(TOP_CONTROL, 22'd0), 32'd0));
+    set_clk_period(base_period_ns);
     start_stream(2);
     wait_stream_done();
     wait_clk(300);
     pulse_lane_reset(0, 28.0);
     repeat (3) wait_lane_posedge(0);
     phy_mode[0] = PHY_IDLE;
-    ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0), responses);
-    expect_node(responses, 0, TOP_CONTROL, 22'd0, "CONTROL write");
-    check_idle_flags(22'd0, ALL_FLAGS);
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+    ring_issue(chain_of(ring_write(TOP_CONTROL, CONTROL_RESET), 32'd0));
+    expect_node(0, TOP_CONTROL, 22'd0, "CONTROL write");
+    check_flags(22'd0, ALL_FLAGS);
 
-    check_frame_status(1);
+    // Window saturation. A range shift of 9 keeps every pass output in
+    // range, so the range flag comes from the window alone.
+    ring_write_top(TOP_WINDOW + 8'(BOOSTED_FIRST), 22'hffff);
+    ring_write_top(TOP_WINDOW + 8'(BOOSTED_SECOND), 22'hffff);
+    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'(BOOSTED_FIRST)), ring_write(CH_SHIFT, 22'h19)));
+    ring_issue(chain_of(ring_read(TOP_WINDOW + 8'(BOOSTED_SECOND)), ring_read(CH_SHIFT)));
+    expect_node(0, TOP_WINDOW + 8'(BOOSTED_FIRST), 22'hffff, "WINDOW write");
+    expect_channels(CH_SHIFT, 22'h19, "SHIFT write");
+    set_clk_period(base_period_ns);
+
+    bad_marker_lane   = 2;
+    bad_marker_sample = 6 * SAMPLES + 77;
+    start_stream(8);
+    wait_stream_done();
+    wait_clk(300);
+    bad_marker_lane = -1;
+
+    set_clk_period(SLOW_CLK_PERIOD_NS);
+    ring_issue(chain_of(ring_read(TOP_FRAMES), ring_read(CH_STATUS)));
+    expect_node(0, TOP_WINDOW + 8'(BOOSTED_SECOND), 22'hffff, "WINDOW write");
+    expect_channels(CH_SHIFT, 22'h19, "SHIFT read");
+    ring_issue(chain_of(ring_read(TOP_STATUS), ring_write(CH_STATUS, 22'h3)));
+    expect_node(0, TOP_FRAMES, 22'd0, "FRAMES");
+    for (int c = 0; c < CHANNELS; c++)
+      expect_node(c + 1, CH_STATUS, {21'd0, window_saturates(c, 6 * SAMPLES + 77)},
+                  "STATUS.range_saturation from the window");
+    ring_collect();
+    if (responses[0][31:22] !== {2'b01, TOP_STATUS}
+        || (responses[0][21:0] & mask) !== ((22'd1 << MARKER_ERROR) | (22'd1 << CAPTURE_ABORT)))
+      fail($sformatf("top STATUS response %h after the boosted capture", responses[0]));
+    expect_channels(CH_STATUS, 22'd0, "STATUS after clear");
+    set_clk_period(base_period_ns);
   endtask
 
   // =========================================================================
@@ -1307,10 +1397,11 @@ module rfe_tb;
   task automatic setup_run(input string name, input real lane_period, input int rotation,
                            input real lane_b_phase, input real watchdog);
     load_case(name);
-    lane_period_ns  = lane_period;
-    lane_rotation   = rotation;
-    lane_b_phase_ns = lane_b_phase;
-    watchdog_us     = watchdog;
+    stream_period_ns = lane_period;
+    lane_period_ns   = IDLE_LANE_PERIOD_NS;
+    lane_rotation    = rotation;
+    lane_b_phase_ns  = lane_b_phase;
+    watchdog_us      = watchdog;
   endtask
 
   initial begin
@@ -1373,23 +1464,23 @@ module rfe_tb;
     set_phy(0, '0, '0, '0, '0);
     set_phy(1, '0, '0, '0, '0);
 
-    // Case data, lane clocks and time limit. Only the workload and skew runs
-    // keep the 200 MHz lane clocks, since their figures are defined there.
+    // Settings of each run. Only the workload and skew runs stream at
+    // 200 MHz, since their figures are defined there. Runs that do not study
+    // the lane crossings keep both PHY clocks in phase, because coincident
+    // edges share a simulation step, which saves about a fifth of the time.
     lane_a_phase_ns = 0.23;
     ring_phase_ns   = 3.17;
     case (test_name)
-      "workload":     setup_run("workload",  5.0, 0, 2.61, 160);
-      "backpressure": setup_run("workload",  2.5, 1, 1.07, 150);
-      "config_b":     setup_run("config_b",  2.5, 3, 3.89, 200);
-      "ambiguous":    setup_run("ambiguous", 2.5, 2, 0.71, 150);
-      "reset_core":   setup_run("workload",  2.5, 4, 4.43, 200);
-      "reset_lane_a": setup_run("workload",  2.5, 5, 1.93, 150);
-      "reset_lane_b": setup_run("workload",  2.5, 6, 2.29, 150);
-      "reset_ring":   setup_run("workload",  2.5, 0, 3.31, 60);
-      "ring":         setup_run("workload",  2.5, 0, 4.07, 200);
-      "errors":       setup_run("workload",  2.5, 7, 1.51, 200);
       // PHY B lags PHY A by nearly a word period, the worst phase for A leading
+      "workload":     setup_run("workload",  5.0, 0, 0.23 + 4.75, 160);
       "skew":         setup_run("workload",  5.0, 2, 0.23 + 4.75, 200);
+      "reset_core":   setup_run("workload",  2.5, 1, 4.43, 200);
+      "reset_lane":   setup_run("workload",  2.5, 5, 1.93, 150);
+      "config_b":     setup_run("config_b",  2.5, 3, 0.23, 200);
+      "ambiguous":    setup_run("ambiguous", 2.5, 2, 0.23, 150);
+      "reset_ring":   setup_run("workload",  5.0, 0, 0.23, 60);
+      "ring":         setup_run("workload",  5.0, 0, 0.23, 200);
+      "errors":       setup_run("workload",  2.5, 7, 0.23, 200);
       default: begin
         fail({"unknown test ", test_name});
         setup_run("workload", 5.0, 0, 2.61, 1);
@@ -1414,12 +1505,10 @@ module rfe_tb;
     power_on_reset();
     case (test_name)
       "workload":     test_workload();
-      "backpressure": test_backpressure();
       "config_b":     test_config_b();
       "ambiguous":    test_ambiguous();
       "reset_core":   test_reset_core();
-      "reset_lane_a": test_reset_lane(0);
-      "reset_lane_b": test_reset_lane(1);
+      "reset_lane":   test_reset_lane();
       "reset_ring":   test_reset_ring();
       "ring":         test_ring();
       "skew":         test_skew();

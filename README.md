@@ -34,8 +34,9 @@ the run that measured it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | `signoff --only bench`, test=workload |
-| Testbench, both levels | all runs pass | 11 of 11 runs pass at both levels | `signoff --only bench` |
-| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20; partition 29 of 30 and 18 of 20 | runs/mutants.rst |
+| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | `signoff --only bench` |
+| Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | runs/coverage.rst |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | runs/coverage.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
 | Setup at SS, 5% OCV, top | 0 ps | 0.0 ps (worst +1.2 ps) after placement with timing repair, ideal clocks | runs/top_placement.rst, run 6 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
@@ -87,7 +88,7 @@ of its sources changes. `build/` is not committed.
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
 with an empty HOME it passed in 17 min 46 s on 1be1785 and in 19 min 54 s on
 32a1546. It runs
-`signoff run --only lock,design,bench,mutants` at both levels, the partition
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
 flow through global placement with `signoff run --early` on the placed
 database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
 `signoff run --early` on the top's synthesized netlist.
@@ -102,8 +103,8 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
   buffers, and a placement-stage IR estimate of 26.7% on VDD in the rows
   beside the partitions, whose rails had no vias to the M5 straps. Run 7
   keeps rows in the channels and 1.08 um from each partition.
-- The eleven testbench runs take about 60 s against the sign-off tool's aim of
-  40 s, which will make gate-level simulation slow.
+- The nine testbench runs take about 38 s on a quiet machine and 42 s at a
+  load of ten, against the sign-off tool's aim of 40 s.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
   flat timing and the project's own scripts for insertion delay, skew,
   hold-buffer area, SLVT share, scan shift and four-state reset simulation
