@@ -1,0 +1,212 @@
+.. ---------------------------------------------------------------------------
+.. own_checks_pd.rst  Flat timing and cell checks on the placed levels
+.. ---------------------------------------------------------------------------
+
+=======================================================
+Run record: flat timing and cell checks, placed levels
+=======================================================
+
+1 Checks
+========
+
+Four targets of the requirements are not measured by sign-off, and the
+scripts in ``flow/checks/`` measure them. Each prints one line per level or
+corner with the figure, the limit and a verdict, and exits with status 1 on
+a failure or when an input, a netlist section or a report section is
+missing. The make targets are in ``flow/checks/checks.mk``. The table lists
+them.
+
+=====================  ==========================  ============================================  ===============
+Target                 Script                      Figure                                        Limit
+=====================  ==========================  ============================================  ===============
+``flat_timing``        ``flat_timing.tcl``         ``clk`` insertion delay, SS and FF            595 ps
+                                                   ``clk`` skew over all sinks of both levels    100 ps
+                                                   hold across a partition boundary, SS and FF   0 ps
+                                                   setup WNS at SS                               0 ps
+``hold_buffer_share``  ``hold_buffer_share.tcl``   hold cells over logic cell area, per level    under 10%
+``slvt_share``         ``slvt_share.tcl``          SLVT cells over logic cells, per level and    28%
+                                                   over the design
+``utilization``        ``utilization.tcl``         standard-cell area over the core free of      54% (partition)
+                                                   macros and hard blockages, per level
+=====================  ==========================  ============================================  ===============
+
+Flat timing links the top's final netlist with the partition's final netlist
+as a module in each of ``u_channel0`` to ``u_channel7``. It reads the top's
+SPEF at the top and the partition's SPEF at each instance (``read_spef
+-path``), the kit's Liberty of one corner and the SRAMs' typical views, and
+``constraints/rfe_top_func.sdc`` with propagated clocks, in one ``sta``
+session per corner. The netlists and SPEF are the ones that sign-off writes
+for each level. A sink is every register or SRAM clock pin of ``clk``, and
+its latency is the late arrival of its active edge from the ``clk`` port,
+with the SDC's derates. Skew is the largest minus the smallest latency at
+one corner. Boundary hold is the worst hold path of every endpoint that a
+path through a pin of a partition instance reaches. The latency of every
+sink is written to ``flat_CORNER_latency.tsv``.
+
+The cell checks read any stage's database of both levels. A logic cell is a
+standard cell with a signal pin, which leaves out taps, fill and decap. Hold
+cells are the resizer's buffers (named ``holdN``) and the kit's delay cells
+(``HBn``). The design's SLVT share counts the partition once for each of its
+eight instances. Utilization counts taps with the cells. The specification's
+54% counts cells and macros over the partition core, and the script applies
+it as a ceiling on the free-area figure, with the figure of the
+specification's definition printed beside it. The top has no utilization
+target, and its line carries no verdict.
+
+2 Inputs
+========
+
+Copies of the partition's placed database (partition run 3 in the run
+table) and the top's placed database (top run 5, ``build/top_run5``) were
+taken into ``build/pdcheck/inputs`` before any run. Neither has a clock
+tree, hold repair or routing, and no SPEF exists for either level.
+
+3 Cell checks on the placed databases
+=====================================
+
+The three cell checks were run through make on the copies::
+
+   make hold_buffer_share slvt_share utilization \
+     CHECK_CHANNEL_DB=build/pdcheck/inputs/rfe_channel_5_place.odb \
+     CHECK_TOP_DB=build/pdcheck/inputs/rfe_top_4_place.odb
+
+Each took 2 to 4 s. Their output was as follows::
+
+   PASS  rfe_channel  hold cells  0.00% of cell area  limit under 10.0%  (0 cells, 0.0 of 6632.4 um2)
+   PASS  rfe_top      hold cells  0.00% of cell area  limit under 10.0%  (0 cells, 0.0 of 7792.3 um2)
+   PASS  rfe_channel  SLVT   7.9% of cells  limit 28.0%  (3451 of 43474)
+   PASS  rfe_top      SLVT  22.7% of cells  limit 28.0%  (9158 of 40261)
+   PASS  design       SLVT   9.5% of cells  limit 28.0%  (36766 of 388053, 8 partitions and the top)
+   PASS  rfe_channel  utilization  22.3%  limit  54.0%  (cells 6825.6 of 30644.4 um2, with macros 55.6% of core)
+         rfe_top      utilization   9.2%  no target    (cells 7944.9 of 86112.5 um2, with macros 85.1% of core)
+
+Hold repair has not run at either level yet, so the hold figures say only
+that the count works. The partition's cells and macros fill 55.6% of its
+core after placement, against 54.0% at the floorplan.
+
+4 Flat timing on estimated parasitics
+=====================================
+
+With no SPEF, ``make flat_timing`` stops at once at both corners::
+
+   FAIL  no top SPEF (FLAT_TOP_SPEF=build/signoff/rfe_top/parasitics/SS.spef)
+   FAIL  no top SPEF (FLAT_TOP_SPEF=build/signoff/rfe_top/parasitics/FF.spef)
+   make: *** [flow/checks/checks.mk:39: flat_timing] Error 1
+
+This was run with the netlists written from the placed copies. With the
+default netlists it stops one step earlier, at the missing top netlist.
+
+``make flat_timing_estimate`` exercises the rest of the script. It writes each
+level's netlist and a SPEF estimated from placement (``estimate_parasitics
+-placement``, clock wires on M5) and runs the same script, which then marks
+every figure as an estimate and prints ``met`` or ``MISS`` in place of a
+verdict. The figures are meaningless for the design. Without a clock tree,
+``clk`` drives about 9,000 top sinks and the partitions' pins on one net, so
+the slews run far off the Liberty tables. The run shows that every sink of
+both levels is found and timed, and that paths across the boundaries are
+found in both directions. It was run on the same copies::
+
+   make flat_timing_estimate \
+     CHECK_CHANNEL_DB=build/pdcheck/inputs/rfe_channel_5_place.odb \
+     CHECK_TOP_DB=build/pdcheck/inputs/rfe_top_4_place.odb
+
+Its output at SS ended as follows::
+
+   u_channel7     7952     18   239138.9   418997.4  (estimate)
+   Hold into the top          689 endpoints, worst -97980.3 ps  (estimate)
+   Hold into the partitions  1056 endpoints, worst -200616.4 ps  (estimate)
+   MISS  insertion delay    SS 418997.4 ps  limit  595.0 ps  (estimate)
+   MISS  clock skew         SS 251870.7 ps  limit  100.0 ps  (estimate)
+   MISS  boundary hold      SS -200616.4 ps  limit    0.0 ps  (1745 endpoints, 1454 below 0)  (estimate)
+   MISS  setup WNS          SS -266289.9 ps  limit    0.0 ps  (estimate)
+   Estimated parasitics: no figure above is a sign-off result
+
+At FF the verdict lines read::
+
+   MISS  insertion delay    FF 275958.3 ps  limit  595.0 ps  (estimate)
+   MISS  clock skew         FF  99847.3 ps  limit  100.0 ps  (estimate)
+   MISS  boundary hold      FF -141856.9 ps  limit    0.0 ps  (1745 endpoints, 1495 below 0)  (estimate)
+
+Each placement holds 7,952 sinks, 18 of them SRAM clock pins, and the top
+9,076 in the ``clk`` domain. The worst boundary hold paths end on scan inputs
+of the partitions' FFT delay lines. The runtime of each step is given below
+(elapsed time from the start of the session, at about 388,000 logic cells).
+
+===========================================  =========  =========
+Step                                         SS (s)     FF (s)
+===========================================  =========  =========
+Libraries and netlists linked                14         14
+Parasitics read (top and eight partitions)   53         50
+SDC read and full timing search              485        391
+Latency of 72,692 sinks                      503        402
+Hold paths across the boundaries             608        461
+Setup WNS and reports                        764        511
+===========================================  =========  =========
+
+The whole target took 1,307 s, with 6.0 GB at its peak. An earlier run of
+the same steps took 514 s at SS on the same shared machine. A corner thus
+takes 8 to 13 minutes, against the two minutes at
+160,000 cells that the sign-off tool's notes give. Most of it is the SDC,
+whose mean-arrival reference visits every register clock pin once for each
+of the four clocks.
+
+5 Faults found on the way
+=========================
+
+One run stopped after the SDC::
+
+   FAIL  72692 sinks without a clk arrival, first g_spine[0].u_spine_cmd/cmd_chirp_q[0]$_DFF_P_/CLK
+
+``set_propagated_clock`` after the SDC had cleared the arrivals, and ``sta``
+reads a pin's arrival only from a finished search. A full search
+(``worst_slack -max``) now runs before the pins are read. The check of
+unannotated nets had stopped earlier on top-level ports in the same list
+(``Error 100: unsupported object type Port``), and ports are now looked up
+through their pins. The table gives the figures before and after.
+
+=========================================  ===============  ===============
+Item                                       Before           After
+=========================================  ===============  ===============
+Sinks with a ``clk`` arrival               0 of 72,692      72,692 of 72,692
+Unannotated drivers judged                 stopped at a     279, none with
+                                           port             a load
+=========================================  ===============  ===============
+
+6 Runs on bad input
+===================
+
+Each check was run once on an input that must fail. The partition copies
+were changed in scratch sessions that are not part of the repository. Every
+run exited with status 1 (make with 2). The runs are listed below.
+
+===================  ==================================================  ==============================================
+Check                Bad input                                           Result
+===================  ==================================================  ==============================================
+hold_buffer_share    partition after ``repair_timing -hold`` with a      ``FAIL rfe_channel hold cells 14.56% of cell
+                     150 ps margin (11,076 ``HB4xp67`` and one           area`` (11,077 cells, 1,130.5 of 7,762.9 um2)
+                     ``BUFx2``, all named ``holdN``)
+slvt_share           partition with every RVT cell swapped to its SLVT   ``FAIL rfe_channel SLVT 73.3%``,
+                     twin (28,407 cells)                                 ``FAIL design SLVT 68.0%``
+utilization          partition with a hard placement blockage over the   ``FAIL rfe_channel utilization 102.9%``
+                     west 200 um of the core
+flat_timing          no SPEF (section 4)                                 ``FAIL no top SPEF``
+flat_timing          top netlist given as the partition netlist, so      ``FAIL 0 partition instances linked from the
+                     ``rfe_channel`` links as an empty box               netlist, 8 expected``
+all cell checks      no ``final.odb`` (the make defaults)                ``FAIL rfe_channel: no database at
+                                                                         build/rfe_channel/final.odb``
+cell checks          a netlist, a missing path, an unset variable and    ``cannot be read``, ``no database``,
+                     the two databases swapped                           ``names no database``, ``holds rfe_top``
+===================  ==================================================  ==============================================
+
+7 Not run and open
+==================
+
+Flat timing has not run on extracted parasitics, because no level is routed.
+Its default inputs are sign-off's ``layout/final.v`` and
+``parasitics/SS.spef`` and ``FF.spef`` of each level, which exist only after
+a whole sign-off run on the routed databases. The join of the top's SPEF and
+the partition's SPEF at the partition pins was seen only with SPEF written
+by the placement estimate, not with the extractor's. No figure in section 4
+bears on the design. The utilization rule compares the free-area figure with
+a target that the specification states for cells and macros together, so it
+is a loose bound on the placed partition.
