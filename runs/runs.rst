@@ -25,6 +25,7 @@ top place 4            rfe_top      93571a1   placement    -486.5      -19,800  
 top place 5            rfe_top      9928227   placement    -486.5      -42,846       +7.06      -         -      -
 top place 6            rfe_top      a8793e8   placement    0.0         0.0           +10.0      -         -      445,297
 top place 7            rfe_top      a8793e8   placement    0.0         0.0           +10.1      -         -      445,781
+top place 8            rfe_top      68658ca   placement    0.0         0.0           +10.1      -         -      445,766
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  =====  ===========
 
 The records are partition_placement.rst, top_placement.rst,

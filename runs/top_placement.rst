@@ -218,3 +218,27 @@ wire, against 12.5 ohm/um on M7, where such a run is routed, so the misses
 are judged again after global routing. These figures rest on the partition's
 placed views with ideal clocks, and the IR figures on the placement-stage
 analysis, which leaves out the partitions' current.
+
+Run 8: rows on the first strapped rail, present RTL
+===================================================
+
+Run 8 is ``make top_place`` from synthesis on the RTL of 68658ca (the east
+port's reset of ``out_last``), with the rows starting 1.62 um from each
+partition, on the first rail that the core grid's M5 straps reach. Timing
+repair started from 1,509 failing endpoints at -22.6 ps and ended clean.
+
+======================================  ===============  ===============
+Item                                    Run 7            Run 8
+======================================  ===============  ===============
+WNS / TNS at SS (ps)                    0.0 / 0.0        0.0 / 0.0
+Worst setup slack (ps)                  +0.2             +2.4
+Worst hold at SS and FF (ps)            +10.1            +10.1
+Slew misses                             157              167
+IR estimate, VDD worst                  1.12%            1.10%
+IR estimate, VSS worst                  34.0%            0.98%
+======================================  ===============  ===============
+
+Both rails are now under the top's 1.5% share in this estimate, which
+leaves out the partitions' current. The slew misses are of the kind
+described for run 7 and are judged again after global routing. The picture
+``rfe_top_placed.png`` is drawn from run 8's database.

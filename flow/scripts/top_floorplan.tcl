@@ -131,12 +131,15 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # ---- Rows and taps --------------------------------------------------------
 
-# The halo is wider than a channel and a side margin, so rows are left only in
-# the spine and in the north and south margins.
+# Rows stay in the channels between the partitions, so that the nets of the
+# north pins and the clock trunk can be buffered on their way down to the
+# spine. Rows stop 1.62 um from each partition, where the M5 straps of the
+# core grid begin beyond its 1 um halo, because a rail without a via to the
+# straps is fed only from its far ends.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L \
-  -halo_width_x 12.0 -halo_width_y 0.54
+  -halo_width_x 1.08 -halo_width_y 1.62
 
 # ---- Checks ---------------------------------------------------------------
 

@@ -38,7 +38,7 @@ the run that measured it.
 | Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | runs/coverage.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | runs/coverage.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
-| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps (worst +1.2 ps) after placement with timing repair, ideal clocks | runs/top_placement.rst, run 6 |
+| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps (worst +2.4 ps) after placement with timing repair, ideal clocks | runs/top_placement.rst, run 8 |
 | Hold at SS and FF | 0 ps | not measured (no clock tree) | |
 | Insertion delay | 595 ps | not measured | |
 | Skew, whole domain | 100 ps | not measured | |
@@ -98,11 +98,9 @@ database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
 - Global routing of the partition overflows over the bank columns (27,298
   overflows at 21% average usage), which must be solved before detailed
   routing.
-- The top's placed database of run 6 has 402 slew misses on the nets from
-  the north pins down the center channel, where no rows were left for
-  buffers, and a placement-stage IR estimate of 26.7% on VDD in the rows
-  beside the partitions, whose rails had no vias to the M5 straps. Run 7
-  keeps rows in the channels and 1.08 um from each partition.
+- The top's placed database (run 8) has 167 slew misses on the nets from
+  the north pins, estimated with the platform's average wire resistance;
+  they are judged again after global routing.
 - The nine testbench runs take about 38 s on a quiet machine and 42 s at a
   load of ten, against the sign-off tool's aim of 40 s.
 - Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
