@@ -16,7 +16,7 @@ per range bin as 256-bit words. The block has 144 SRAM macros.
 The pictures show `rfe_channel` after placement (run 3 of
 runs/partition_placement.rst), with sixteen corner-turn banks in two rows of
 eight paired face to face around 14 um channels and the FFT engine band along
-the south edge where the pins are, and `rfe_top` (run 6 of
+the south edge where the pins are, and `rfe_top` (run 8 of
 runs/top_placement.rst), with the eight partitions around the spine of top
 logic.
 
