@@ -86,8 +86,8 @@ of its sources changes. `build/` is not committed.
 ## Test
 
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
-with an empty HOME it passed in 17 min 46 s on 1be1785 and in 19 min 54 s on
-32a1546. It runs
+with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
+32a1546 and in 18 min 28 s on c8c9a8c. It runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
 flow through global placement with `signoff run --early` on the placed
 database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
