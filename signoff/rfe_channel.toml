@@ -6,7 +6,7 @@ include = "signoff/rfe_channel.limits.toml"
 design  = "designs/rfe_channel.json"
 
 [files]
-synth = "build/rfe_channel/synth.v"
+synth = "build/rfe_channel/1_synth.v"
 odb   = "build/rfe_channel/final.odb"
 gds   = "build/rfe_channel/final.gds"
 
@@ -92,3 +92,21 @@ name    = "*"
 modes   = ["func"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Clock-domain crossings (specification section 6)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_q", "u_ring_node.acknowledge_q"]
+reason = "ring request and acknowledge toggles, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.shift_q", "u_ring_node.reg_wdata"]
+to     = ["u_ring_node.reg_wdata", "u_ring_node.reg_addr", "u_ring_node.reg_write", "u_ring_node.shift_q"]
+reason = "ring command and response, held stable while the request or acknowledge toggle crosses"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst"]
+to     = ["u_ring_rst_sync.stage1_q"]
+reason = "ring_clk reset from the top, synchronized into clk for the handshake"
