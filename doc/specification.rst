@@ -412,13 +412,19 @@ Edge                             Pins    Span (um)   Position
 ===============================  ======  ==========  ===========================
 West (``lane_a_``, ``lane_b_``)  284     73          centered on the spine
 East (``out_``)                  276     71          centered on the spine
-North (clock, resets, ring,      393     101         centered on the channel
+North (clock, resets, ring,      425     109         centered on the channel
 scan)                                                between columns 1 and 2
 ===============================  ======  ==========  ===========================
 
-The north group holds 192 scan inputs and 192 scan outputs. Its routes cross
+The north group holds 208 scan inputs and 208 scan outputs. Its routes cross
 the north row on M6 and M7, which the partitions leave free, to reach the
 spine.
+
+Rows stand in the spine, in the margins and in the channels. They stop
+1.08 um from each partition in x and 1.62 um in y, where the core grid's M5
+straps begin beyond their 1 um halo, so that every rail has a via to the
+straps. The rows in the center channel carry the buffers of the north
+group's nets and of the clock trunk.
 
 8.2 Partition
 -------------
