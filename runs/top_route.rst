@@ -1,0 +1,161 @@
+.. ---------------------------------------------------------------------------
+.. top_route.rst  Top clock tree and global route
+.. ---------------------------------------------------------------------------
+
+=============================================
+Run record: top clock tree and global route
+=============================================
+
+1 Starting point
+================
+
+The runs start from the placed top of placement run 6 (RTL a8793e8), with
+the partition's views written from its placed database. Those views have an
+ideal clock, so their ``clk`` pin carries the capacitance of every sink
+(2,392 fF) and their arcs start at the pin. The stages therefore time
+against a copy made by ``flow/scripts/top_views.tcl``, in which each ``clk``
+arc is moved by the partition's internal latency and the ``clk`` pin has one
+BUFx12f input (2.26 fF). The latency is a parameter until the routed
+partition gives its measured value. It is 250 ps at SS, against the plan's
+budget of 280 ps, and 150 ps at FF, the ratio of 0.6 that the top's own tap
+trees show between the corners. Every figure below that names the
+partitions' sinks rests on these two numbers. All figures are from
+placement estimates with clock wires at M5 resistance.
+
+2 Clock tree
+============
+
+The ``clk`` pin drives a root buffer in the north margin, a 245 um trunk
+down the channel between columns 1 and 2, and an H-tree along the spine
+center line: a mid-arm buffer 130 um out on each side, an arm node at
+x = 265.8 and 786.4 um, and one leaf buffer per column at the x of its two
+partition pins, 20 um from each. All ten are BUFx12f in SLVT, placed by the
+stage and held FIRM, with a double-width and double-spacing rule on the
+trunk and arm nets. The top's own sinks hang on nine taps at the leaf
+buffers, one per column for plain registers and for clock gates, and a
+separate one for the wide gates (more than 64 registers) of the output
+FIFO and east port. ``clock_tree_synthesis -clk_nets`` builds below the taps,
+below every gated clock net and for ``lane_a_clk``, ``lane_b_clk`` and
+``ring_clk``.
+
+Each tap is then padded with BUFx4f buffers at its root (16.4 ps each at SS)
+until its registers' mean arrival meets the partitions' mean sink arrival.
+That took 42 buffers. The table gives the arrivals at SS and FF after the
+timing repair. Min and max include the 5% derates. The figures without
+derates are the mean of early and late arrival at each register.
+
+=====================================================  =============  =============  ==========
+Item (ps)                                              SS             FF             Budget
+=====================================================  =============  =============  ==========
+Partition clock pins, min to max                       240.5 - 272.7  172.6 - 195.6  260
+Partition clock pins, spread of the means              1.6            1.4            10
+Partitions' mean sink (pins + latency)                 506.4          334.1
+Top registers (9,355), min to max                      428.7 - 568.5  291.7 - 383.7
+Top registers against the mean sink, mean              -1.8           +0.8           20
+Top registers against the mean sink, without derates   -45.4 / +25.4  -21.6 / +25.5  20
+Insertion delay, largest                               568.5          383.7          540
+Domain skew, with derates                              139.8          91.9           80
+Domain skew, without derates                           70.9           47.2           80
+=====================================================  =============  =============  ==========
+
+The pins are within their budget at the mean (256.4 ps) and their spread is
+far inside it. The top's registers meet the mean sink on average, but single
+registers lie up to 45 ps early, mostly under the narrow clock gates of the
+window table. The domain skew leaves out the spread inside the partitions,
+which the measured latency will add. The insertion delay passes 540 ps only
+with the late derate.
+
+The ``ring_clk`` tree first served up to four partition ``ring_clk`` pins
+from one buffer across a row, with 1,058 fF and a 1 ns slew at the pins.
+Each pin now gets a BUFx4f of its own beside it, and ``repair_clock_nets``
+adds repeaters on the long wires above them. ``clk`` is deleted from the
+session for that repair, because the repair otherwise buffers the trunk
+again and stops on it (RSZ-3006). With ``-macro_clustering_size 1`` the tree
+builder stopped at once (ORD-2008, unknown master term type).
+
+3 Timing repair after the tree
+==============================
+
+The constraints are read again with ``::clock_tree_built`` set, so that the
+port delays count from the registers' mean arrival, and ``scan_en`` is left
+free so that the shift paths get hold repair. The hold repair added buffers
+without end on a few scan inputs (for example
+``u_window_table/g_entry[102].coef_q[1]/SI``), 2,446 of them in one run,
+until it stopped at its buffer limit::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1468 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+It is now held to 3% of the cells, and each endpoint that it leaves gets a
+BUFx2 on its own pin (69 in the first round, 7 in the second, none in the
+third).
+
+=====================================  =========  =========  =========
+Step                                   WNS (ps)   TNS (ps)   Hold (ps)
+=====================================  =========  =========  =========
+Tree built, before repair              -58.0      -3,554.6   -59.0
+After setup repair                     +0.1       0          -59.0
+After hold repair                      -98.6      -99.1      +0.2
+=====================================  =========  =========  =========
+
+The one setup failure left runs from ``out_ready`` to the enable of the east
+output gate, which the hold repair lengthened while its hold has 95.9 ps to
+spare. The electrical report still lists 384 slew misses at the inputs of
+the placement's long-wire buffers (about 500 ps against 320 ps), which
+``repair_design`` in this stage did not remove.
+
+4 Global route
+==============
+
+The first global route of the tree stage was stopped at the 11th of its 30
+congestion iterations. A short route (two iterations, congestion allowed)
+gave the report below::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      2691915    661720   24.58%       9 /  0 /  7344
+   M4      2530162    578501   22.86%       9 /  0 /  5612
+   M6      5227956    295998    5.66%      12 /  0 / 18201
+   Total  24806969   2135645    8.61%      31 /  7 / 31381
+
+Of the overflow, 98% is horizontal at x between 25 and 75 um, and 91% of
+the nets named in the congested cells belong to ``u_lane_front``. The lane
+FIFO entries (2,176 flip-flops) are fenced at x = 1 to 51 um, and the global
+placer put their read multiplexers in the west fence beyond x = 51 um. Every
+entry bit then crosses the 40.5 um spine at one x, where the horizontal
+layers hold about 1,700 tracks after the 25% adjustment. The rest detours
+over partition column 0 on M6, the only horizontal layer free there, which
+gives the M6 overflow above and below the spine.
+
+The route stage now moves each multiplexer level to the mean of its data
+inputs before the route, level by level from the entries (3,806 cells), so
+that only the selected words cross. A region adjustment of zero at the west
+end did not help (28,228).
+
+======================================================  ==========
+Global route (congestion allowed)                       Overflow
+======================================================  ==========
+As placed, two iterations                               31,381
+Levels 1 and 2 moved, three iterations                  16,928
+All three levels moved, pulled by every input           14,970
+All three levels moved, pulled by data inputs only      2,589
+======================================================  ==========
+
+What is left lies in the lane-write fence itself (1,755 of the 2,031 in the
+congestion report, at x = 25 to 50 um), where the moved cells now crowd the entries, and
+236 at the window table. The route stage with the move (30 iterations,
+congestion not allowed) was stopped at its 20th iteration after 29 minutes,
+so whether it reaches zero is not known. The lasting fix belongs to the
+placement: the lane-write fence must hold the read multiplexers, or the whole
+``u_fifo`` except its read-domain registers, with room for them, so that
+only the 272 selected bits leave it.
+
+5 Not reached
+=============
+
+No route reached zero overflow, so the hold repair on routed estimates,
+detailed routing, the antenna check, filler, ``final.odb``, ``final.gds``,
+the netlist and SPEF files and the sign-off run were not made, and no DRC
+count exists. ``top_route.tcl`` has run only up to its global route, and
+``top_final.tcl`` and the GDS merge have not run. The merge has no partition GDS yet, and would leave
+``rfe_channel`` empty. The clock figures are from placement estimates only.
