@@ -29,7 +29,8 @@ endef
 
 .PHONY: FORCE
 
-.PHONY: all channel channel_synth channel_floorplan channel_pdn channel_scan channel_place channel_views clean_channel
+.PHONY: all channel channel_synth channel_floorplan channel_pdn channel_scan channel_place clean_channel
+.PHONY: channel_cts channel_route channel_final channel_gds channel_views channel_latency
 .PHONY: top top_synth top_floorplan top_pdn top_bumps top_place clean_top
 
 all: channel
@@ -40,7 +41,7 @@ CHANNEL_SDC   = flow/rfe_channel/channel_flow.sdc
 CHANNEL_MODES = $(CHANNEL_SDC) constraints/rfe_channel_func.sdc
 CHANNEL_ORFS  = $(abspath $(CHANNEL_BUILD))/orfs
 CHANNEL_YOSYS = $(CHANNEL_ORFS)/results/asap7/rfe_channel/base/1_2_yosys.v
-CHANNEL_LIBS  = flow/scripts/channel_libs.tcl
+CHANNEL_LIBS  = flow/scripts/channel_libs.tcl flow/scripts/channel_regions.tcl
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin.
@@ -49,21 +50,36 @@ CHANNEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx
 CHANNEL_OPENROAD = BUILD_DIR=$(CHANNEL_BUILD) SDC_FILE=$(CHANNEL_SDC) \
                    openroad -exit -no_init -threads $(NUM_CORES)
 
-channel: channel_place
+# Kit views for the GDS merge. The register files have no layout in the kit.
+CHANNEL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach name,fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(name).lef)
+CHANNEL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+channel: channel_gds channel_views channel_latency
 
 channel_synth:     $(CHANNEL_BUILD)/1_synth.v
 channel_floorplan: $(CHANNEL_BUILD)/2_floorplan.odb
 channel_pdn:       $(CHANNEL_BUILD)/3_pdn.odb
 channel_scan:      $(CHANNEL_BUILD)/4_scan.odb
 channel_place:     $(CHANNEL_BUILD)/5_place.odb
+channel_cts:       $(CHANNEL_BUILD)/6_cts.odb
+channel_route:     $(CHANNEL_BUILD)/7_route.odb
+channel_final:     $(CHANNEL_BUILD)/final.odb
+channel_gds:       $(CHANNEL_BUILD)/final.gds
 channel_views:     $(CHANNEL_BUILD)/rfe_channel.lef
+channel_latency:   $(CHANNEL_BUILD)/clock_latency.txt
 
 $(eval $(call stamp,channel_synth,$(CHANNEL_RTL) flow/rfe_channel/config.mk flow/rfe_channel/sources.mk))
 $(eval $(call stamp,channel_floorplan,flow/scripts/channel_floorplan.tcl $(CHANNEL_LIBS)))
 $(eval $(call stamp,channel_pdn,flow/scripts/channel_pdn.tcl))
 $(eval $(call stamp,channel_scan,flow/scripts/channel_scan.tcl rtl/rfe_pkg.sv))
-$(eval $(call stamp,channel_place,flow/scripts/channel_place.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_place,flow/scripts/channel_place.tcl flow/scripts/channel_stitch.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_cts,flow/scripts/channel_cts.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_route,flow/scripts/channel_route.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_final,flow/scripts/channel_final.tcl $(CHANNEL_LIBS) constraints/rfe_channel_func.sdc))
 $(eval $(call stamp,channel_views,flow/scripts/channel_abstract.tcl constraints/rfe_channel_func.sdc))
+$(eval $(call stamp,channel_latency,flow/scripts/channel_latency.tcl constraints/rfe_channel_func.sdc))
 
 $(CHANNEL_BUILD)/1_synth.v: $(STAMPS)/channel_synth.sha
 	mkdir -p $(CHANNEL_BUILD)/logs
@@ -89,16 +105,59 @@ $(CHANNEL_BUILD)/4_scan.odb: $(CHANNEL_BUILD)/3_pdn.odb $(STAMPS)/channel_scan.s
 $(CHANNEL_BUILD)/5_place.odb: $(CHANNEL_BUILD)/4_scan.odb $(STAMPS)/channel_place.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/5_place.log flow/scripts/channel_place.tcl
 
+$(CHANNEL_BUILD)/6_cts.odb: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_cts.sha
+	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/6_cts.log flow/scripts/channel_cts.tcl
+
+$(CHANNEL_BUILD)/7_route.odb: $(CHANNEL_BUILD)/6_cts.odb $(STAMPS)/channel_route.sha
+	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_route.log flow/scripts/channel_route.tcl
+
+# One step writes the database, DEF, netlist and SPEF
+$(CHANNEL_BUILD)/final.odb: $(CHANNEL_BUILD)/7_route.odb $(STAMPS)/channel_final.sha
+	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/8_final.log flow/scripts/channel_final.tcl
+
+$(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/final.v $(CHANNEL_BUILD)/rfe_channel.spef: $(CHANNEL_BUILD)/final.odb
+	test -f $@
+
+# The .lyt names its LEFs relative to the DEF's folder, or the GDS loses its
+# vias with only a warning
+$(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(CHANNEL_BUILD)/klayout.lyt \
+	  --lef-files $(CHANNEL_LEFS) \
+	  --reference-dir $(CHANNEL_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=rfe_channel \
+	  -rd in_def=$(CHANNEL_BUILD)/final.def \
+	  -rd in_files="$(CHANNEL_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$@ \
+	  -rd tech_file=$(CHANNEL_BUILD)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(CHANNEL_BUILD)/logs/8_gds.log 2>&1 || \
+	  { tail -20 $(CHANNEL_BUILD)/logs/8_gds.log; rm -f $@; exit 1; }
+
 # Abstract and timing views for the top, one corner per session
-$(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_views.sha
+$(CHANNEL_BUILD)/rfe_channel.lef: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/rfe_channel.spef $(STAMPS)/channel_views.sha
 	for corner in fast typical slow; do \
-	  BUILD_DIR=$(CHANNEL_BUILD) VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_BUILD)/5_place.odb \
-	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_BUILD)/logs/6_views_$$corner.log \
+	  BUILD_DIR=$(CHANNEL_BUILD) VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_BUILD)/final.odb \
+	  VIEW_SPEF=$(CHANNEL_BUILD)/rfe_channel.spef \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_BUILD)/logs/9_views_$$corner.log \
 	    flow/scripts/channel_abstract.tcl || exit 1; \
 	done
 
 $(CHANNEL_BUILD)/rfe_channel_slow.lib $(CHANNEL_BUILD)/rfe_channel_fast.lib $(CHANNEL_BUILD)/rfe_channel_typical.lib: $(CHANNEL_BUILD)/rfe_channel.lef
 	test -f $@
+
+# Clock pin to sink latency for the budgets and the top's tree, one corner
+# per session
+$(CHANNEL_BUILD)/clock_latency.txt: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/rfe_channel.spef $(STAMPS)/channel_latency.sha
+	for corner in slow fast; do \
+	  BUILD_DIR=$(CHANNEL_BUILD) LATENCY_CORNER=$$corner \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_BUILD)/logs/9_latency_$$corner.log \
+	    flow/scripts/channel_latency.tcl || exit 1; \
+	done
+	cat $(CHANNEL_BUILD)/clock_latency_slow.txt $(CHANNEL_BUILD)/clock_latency_fast.txt > $@
 
 clean_channel:
 	rm -rf $(CHANNEL_BUILD)
@@ -127,7 +186,7 @@ top: top_place top_bumps
 top_synth:     $(TOP_BUILD)/1_synth.v
 top_floorplan: $(TOP_BUILD)/2_floorplan.odb
 top_pdn:       $(TOP_BUILD)/3_pdn.odb
-top_bumps:     $(TOP_BUILD)/rfe_top_bumps.toml
+top_bumps:     signoff/rfe_top_bumps.toml
 top_place:     $(TOP_BUILD)/4_place.odb
 
 $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_VIEWS) $(TOP_SDC) flow/rfe_top/config.mk flow/rfe_top/sources.mk
@@ -149,11 +208,78 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/scripts/t
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_pdn.log flow/scripts/top_pdn.tcl
 
-$(TOP_BUILD)/rfe_top_bumps.toml: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_bumps.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_bumps.log flow/scripts/top_bumps.tcl
+# The feed points are committed, since the top's sign-off configuration
+# includes them. They follow the M9 straps of the grid stage.
+signoff/rfe_top_bumps.toml: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_bumps.tcl
+	BUMPS_FILE=$@ $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/3_bumps.log flow/scripts/top_bumps.tcl
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/top_place.tcl $(TOP_LIBS) $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/4_place.log flow/scripts/top_place.tcl
+
+# ---- rfe_top: clock tree to GDS -------------------------------------------
+
+# Clock arrival inside a partition, from its pin to its sinks, in ps, until
+# the routed partition gives its measured latency. The fast value follows
+# the ratio between the corners of the top's own tap trees.
+PARTITION_LATENCY_SLOW  ?= 250
+PARTITION_LATENCY_FAST  ?= 150
+
+# A view written from the placed partition has an ideal clock. The stages
+# below then time against a copy whose clk arcs carry the latency above and
+# whose clk pin has one BUFx12f input (fF) in place of every sink.
+PARTITION_VIEWS_IDEAL   ?= 1
+PARTITION_CLOCK_PIN_CAP ?= 2.26
+
+TOP_STAGE_VIEWS = $(TOP_BUILD)/views
+TOP_STAGE_LIBS  = $(TOP_LIBS) flow/scripts/top_clock.tcl $(TOP_STAGE_VIEWS)/rfe_channel_slow.lib
+TOP_STAGE       = BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(abspath $(TOP_STAGE_VIEWS)) \
+                  PARTITION_LATENCY_SLOW=$(PARTITION_LATENCY_SLOW) PARTITION_LATENCY_FAST=$(PARTITION_LATENCY_FAST) \
+                  openroad -exit -no_init -threads $(NUM_CORES)
+TOP_LYT         = $(TOP_BUILD)/objects/klayout.lyt
+TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_CELL_GDS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PARTITION_GDS   = $(wildcard $(CHANNEL_BUILD)/final.gds)
+
+.PHONY: top_views top_cts top_route top_final
+
+top_views: $(TOP_STAGE_VIEWS)/rfe_channel_slow.lib
+top_cts:   $(TOP_BUILD)/5_cts.odb
+top_route: $(TOP_BUILD)/6_route.odb
+top_final: $(TOP_BUILD)/final.gds
+
+$(TOP_STAGE_VIEWS)/rfe_channel_slow.lib: $(TOP_VIEWS) flow/scripts/top_views.tcl
+ifeq ($(PARTITION_VIEWS_IDEAL),1)
+	tclsh flow/scripts/top_views.tcl $(CHANNEL_VIEWS) $(TOP_STAGE_VIEWS) \
+	  $(PARTITION_LATENCY_SLOW) $(PARTITION_LATENCY_FAST) $(PARTITION_CLOCK_PIN_CAP)
+else
+	mkdir -p $(TOP_STAGE_VIEWS)
+	cp $(TOP_VIEWS) $(TOP_STAGE_VIEWS)
+endif
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/5_cts.log flow/scripts/top_cts.tcl
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_route.tcl
+
+# Also writes final.def, final.v and final_slow.spef, final_fast.spef
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route.odb flow/scripts/top_final.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/7_final.log flow/scripts/top_final.tcl
+
+$(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_CELL_LEFS) $(CHANNEL_VIEWS)/rfe_channel.lef --reference-dir $(TOP_BUILD)
+
+# Until the partition has a GDS of its own, rfe_channel stays an empty cell
+# in the merge.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LYT) $(PARTITION_GDS)
+	GDS_ALLOW_EMPTY=$(if $(PARTITION_GDS),,rfe_channel) klayout -zz -rd design_name=rfe_top \
+	  -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS) $(PARTITION_GDS)" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP_LYT) -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/7_gds.log 2>&1 || (tail $(TOP_BUILD)/logs/7_gds.log; exit 1)
 
 clean_top:
 	rm -rf $(TOP_BUILD)
@@ -178,6 +304,11 @@ runs/rfe_top_placed.png: $(TOP_BUILD)/4_place.odb flow/scripts/picture_dump.tcl 
 
 include model/model.mk
 
+# ---- Own checks -----------------------------------------------------------
+
+include tb/checks.mk
+include flow/checks/checks.mk
+
 # ---- Continuous integration -----------------------------------------------
 
 # Lock, design and the testbench with mutants at both levels, the partition's
@@ -188,13 +319,13 @@ CI_OUT = build/signoff
 .PHONY: ci ci_top_function ci_channel_function ci_channel_flow ci_top_early check_channel_floorplan
 
 # make -j4 ci runs the four branches side by side
-ci: ci_top_function ci_channel_function ci_top_early check_channel_floorplan
+ci: ci_top_function ci_channel_function ci_top_early check_channel_floorplan xprop
 
 ci_top_function:
-	signoff run signoff/rfe_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_top_function
+	signoff run signoff/rfe_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_top_function
 
 ci_channel_function:
-	signoff run signoff/rfe_channel.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/ci_channel_function
+	signoff run signoff/rfe_channel.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/ci_channel_function
 
 ci_channel_flow: channel_place
 	signoff run signoff/rfe_channel.toml --early $(CHANNEL_BUILD)/5_place.odb -j 4 --out $(CI_OUT)/ci_channel_early
@@ -205,5 +336,49 @@ check_channel_floorplan: ci_channel_flow
 	LEVEL=rfe_channel STAGE=placed DB=$(CHANNEL_BUILD)/5_place.odb \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/check_floorplan.tcl
 
-ci_top_early: channel_views top_synth
-	signoff run signoff/rfe_top.toml --early $(TOP_BUILD)/1_synth.v -j 4 --out $(CI_OUT)/ci_top_early
+# The top is synthesized against views of the placed partition, with
+# estimated wires and an ideal clock, so that CI needs no routed partition
+CI_VIEWS     = $(CHANNEL_BUILD)/early_views
+CI_TOP_BUILD = build/ci_top
+
+$(CI_VIEWS)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_views.sha
+	mkdir -p $(CI_VIEWS)
+	for corner in fast typical slow; do \
+	  BUILD_DIR=$(CI_VIEWS) VIEW_CORNER=$$corner VIEW_DB=$(CHANNEL_BUILD)/5_place.odb \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(CI_VIEWS)/views_$$corner.log \
+	    flow/scripts/channel_abstract.tcl || exit 1; \
+	done
+
+$(CI_VIEWS)/rfe_channel_slow.lib $(CI_VIEWS)/rfe_channel_fast.lib $(CI_VIEWS)/rfe_channel_typical.lib: $(CI_VIEWS)/rfe_channel.lef
+	test -f $@
+
+ci_top_early: $(CI_VIEWS)/rfe_channel.lef
+	$(MAKE) top_synth TOP_BUILD=$(CI_TOP_BUILD) CHANNEL_VIEWS=$(CI_VIEWS)
+	signoff run signoff/rfe_top.toml --early $(CI_TOP_BUILD)/1_synth.v -D channel_views=$(CI_VIEWS) \
+	  -j 4 --out $(CI_OUT)/ci_top_early
+
+# ---- Sign-off -------------------------------------------------------------
+
+# Both levels from the checkout to GDS, the sign-off command on each, and the
+# project's own checks. It takes hours and runs outside CI. With make -k
+# every check runs even when an earlier one fails.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff_channel signoff_top own_checks
+
+signoff: signoff_channel signoff_top own_checks
+
+signoff_channel: channel
+	signoff run signoff/rfe_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rfe_channel
+
+signoff_top: top_final
+	signoff run signoff/rfe_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rfe_top
+
+# Flat timing reads the netlists and parasitics that the two sign-off runs
+# leave in their folders, so those run first, whatever their verdict
+own_checks: channel top_final
+	$(MAKE) xprop
+	$(MAKE) scan_shift_channel SCAN_CHANNEL_DB=$(CHANNEL_BUILD)/final.odb
+	$(MAKE) scan_shift_top SCAN_TOP_DB=$(TOP_BUILD)/final.odb
+	$(MAKE) hold_buffer_share slvt_share utilization
+	$(MAKE) flat_timing

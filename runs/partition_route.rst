@@ -91,3 +91,148 @@ Chains      Region               Flops    Falling-edge flops     Clock
 The 7,964 scan flops use all 22 chains, and the band chains are 97% full.
 The six synchronizer flops of ``u_ring_node`` and ``u_ring_rst_sync`` stay
 plain flops off the chains.
+
+3 Clock tree
+============
+
+The tree is built from ``flow/scripts/channel_cts.tcl`` with BUFx12f as
+root and sink buffer, BUFx4f to BUFx12f inside, and the clock wire
+estimated on M5. Two changes to the stock builder were needed.
+
+Every SRAM clock pin is taken off its net before the tree is built and
+joined afterwards to the leaf net of the nearest flop on the same clock,
+which for a bank is one of its own falling-edge input registers. Otherwise
+the builder puts the 18 macros on a macro tree of their own.
+
+A first tree on the whole ``clk`` net centered its H-tree on the bank array.
+Its root buffer stood at (130.1, 106.0) between two bank pairs, and 28 of
+its branch buffers beside the banks, where the router reaches them only
+through the band. Moved down into the band by the placement step, they left
+leaf wires with 600 ps of slew, channel flops 400 ps behind the band, and
+2,063 hold buffers::
+
+   clkbuf_leaf_88_clk_regs/Y (BUFx12f)      65.3 fF  42.7 ps
+   ...write_word_q[110]$_DFF_N_/CLK          602.1 ps slew  198.9 ps
+
+Each channel's 714 flops now hang on a net of their own, driven by a BUFx12f
+in the band under the channel mouth. The builder treats the four buffers like
+the engine's clock gate, grows a tree inside each channel, and balanced the
+nets with 12 delay buffers. No clock net then reaches more than one channel.
+After the tree, the constraints are read again with ``clock_tree_built`` set,
+so that the port delays follow the mean arrival, and setup and hold are
+repaired at SS and FF together with a hold margin of 10 ps. That took 146
+resizes and 1,597 hold buffers, most of them on scan shift paths between
+falling-edge flops in the channels.
+
+The figures after the tree, with placement parasitics and 5% OCV, are given
+below. The minimum is the earliest arrival and the maximum the latest, each
+with its derate.
+
+======  ============================  ============  ============
+Corner  Item                          Minimum (ps)  Maximum (ps)
+======  ============================  ============  ============
+SS      ``clk`` pin to any sink       247.2         356.8
+SS      skew                                        109.6
+FF      ``clk`` pin to any sink       143.4         224.5
+FF      skew                                        81.1
+======  ============================  ============  ============
+
+Without the derates the latest arrivals at SS spread over 70 ps, from
+288.5 ps in the engine to 357.9 ps in channel 2. Both figures are over the
+plan's spread of 50 ps inside a partition, and the SS maximum is over its
+280 ps. Setup after the repair was -2.5 ps and hold +9.9 ps.
+
+4 Routing
+=========
+
+Global routing after the tree, with a layer adjustment of 0.25 on M2 to
+M5 and the clock on M4 and M5, ended with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              887737        198295           22.34%             0 /  0 /  0
+   M4              845316        163689           19.36%             0 /  0 /  0
+   Total          3623528        803890           22.19%             0 /  0 /  0
+
+Repair on global-route parasitics added 272 buffers for slew and fanout,
+resized 342 cells and inserted 239 hold buffers, which left setup at
+-1.9 ps (TNS -4.3 ps) and hold at +9.96 ps. The ASAP7 technology LEF has no
+antenna rules and the kit has no diode cell, so ``check_antennas`` found
+nothing to judge (ANT-0002, 0 net violations) and no repair was run.
+
+The first detailed route stopped 22 minutes into its first pass::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of
+   routeBox ( 123690 0 ) ( 127680 3990 ).
+
+The ``clk`` pin had been placed 0.048 um wide at the exact center of the
+south edge, half outside the die and 18 nm off the M5 track grid, unlike
+every pin that ``place_pins`` puts down. The floorplan now puts it on the
+nearest M5 track, 0.024 x 0.084 um and inside the die.
+
+The second detailed route ran on a copy of the tree database with only the
+``clk`` pin moved as above, because a rebuild from the floorplan would not
+have reached routing in the time left. It got past the pin and ended its
+first pass with 15,464 violations, most of them end-of-line keep-outs and
+shorts on M2 at cell pins::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    824      0    205      0     99      0      4
+   Metal Spacing      137    387      0    867      0    174      0     28
+   Short                0   1590     45    287     13    242     11     96
+   eolKeepOut           0   4305      0    664      0    448      0     15
+
+The first pass took 34 minutes and 18 GB on four threads, after 10 minutes
+of pin access. The later passes had not finished when this record was
+written, so the DRC count, the final database, the GDS, the SPEF, the views
+and the routed clock latencies are still missing.
+
+5 Outputs
+=========
+
+``make channel`` builds every stage in ``build/rfe_channel`` and restarts at
+the first stage whose scripts changed. After routing, ``channel_final.tcl``
+adds filler (plain fillers of all three Vt flavors, 361,689 cells), writes
+``final.odb``, ``final.def`` and ``final.v`` before extraction, and writes
+``rfe_channel.spef`` from the kit's extraction rules. The kit has one set of
+rules, so the same SPEF serves every corner. The GDS is merged by klayout
+with the kit's three standard-cell libraries, and the SRAMs and register
+files stay empty cells (``GDS_ALLOW_EMPTY``). The LEF abstract and the
+Liberty views for slow, typical and fast are written from ``final.odb``
+and the SPEF, one corner per session, from the functional constraints
+without ``set_driving_cell``. ``clock_latency.txt`` holds the clock pin to
+sink latency at SS and FF, each from a session with that corner alone.
+These steps were tried on the tree database up to extraction, which found
+nothing to extract there.
+
+6 What was run and what is open
+===============================
+
+The runs below were made, all on four threads.
+
+=================================  ==================================================
+Run                                Result
+=================================  ==================================================
+Place P1 to P5 and the floorplan   P5: no overflow, WNS -31.3 ps, floorplan rules pass
+rules                              on the floorplan and the placed database
+Early sign-off on P5               SIGNOFF PARTIAL, lock, placement, constrained,
+                                   exceptions and sdc pass
+Clock tree, two trees              channel nets: skew 109.6 ps at SS, 81.1 ps at FF
+Global route after the tree        no overflow, WNS -1.9 ps, hold +9.96 ps
+Detailed route                     first run DRT-0255, second run still routing
+=================================  ==================================================
+
+The full sign-off run was not made, because no routed database existed in
+time. The following are known to be open:
+
+* The clock spread inside the partition is 70 ps at SS without derates and
+  110 ps with them, against 50 ps in the plan. The channel trees arrive up
+  to 70 ps after the engine's flops.
+* The corner-turn select path (``rfe_ct_buffer``, from
+  ``g_group[g].bank_select_q`` through the first-level select in the channel
+  to ``u_window.input_re_q``) sets the worst setup slack at every stage. It
+  runs about 130 um down a channel and up to 120 um across the band in one
+  cycle.
+* The register files now stand at the band corners, and the specification
+  still places them beside the first FFT stage and the output registers.
+* The top's frozen views predate the new pin positions of ``clk`` and the
+  scan inputs.

@@ -5,10 +5,14 @@
 include = "signoff/rfe_channel.limits.toml"
 design  = "designs/rfe_channel.json"
 
+# A scratch build can be judged with -D build=build/NAME
+[vars]
+build = "build/rfe_channel"
+
 [files]
-synth = "build/rfe_channel/1_synth.v"
-odb   = "build/rfe_channel/final.odb"
-gds   = "build/rfe_channel/final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # Modes
 [[mode]]

@@ -6,9 +6,11 @@ include  = ["signoff/rfe_top.limits.toml", "signoff/rfe_top_bumps.toml"]
 design   = "designs/rfe_top.json"
 patience = 4
 
-# The flow's build folder, which -D top_build=... moves
+# The flow's build folders, which -D top_build=... and -D channel_views=...
+# move (CI times the top against the placed partition's early views)
 [vars]
-top_build = "build/rfe_top"
+top_build     = "build/rfe_top"
+channel_views = "build/rfe_channel"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -27,9 +29,9 @@ sdc  = ["constraints/rfe_top_shift.sdc"]
 # Partition
 [[macro]]
 name = "rfe_channel"
-lef  = "build/rfe_channel/rfe_channel.lef"
+lef  = "$channel_views/rfe_channel.lef"
 gds  = "build/rfe_channel/final.gds"
-lib  = { slow = "build/rfe_channel/rfe_channel_slow.lib", fast = "build/rfe_channel/rfe_channel_fast.lib", typical = "build/rfe_channel/rfe_channel_typical.lib" }
+lib  = { slow = "$channel_views/rfe_channel_slow.lib", fast = "$channel_views/rfe_channel_fast.lib", typical = "$channel_views/rfe_channel_typical.lib" }
 
 # Memories inside the partition
 [[macro]]

@@ -37,10 +37,20 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $build_dir/rfe_channel_view.sdc
 
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+# Parasitics come first, because the port delays refer to the register
+# nearest the mean clock arrival. A placed database without a SPEF gives
+# the early views of CI, with estimated wires and an ideal clock.
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $build_dir/rfe_channel_view.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  read_sdc $build_dir/rfe_channel_view.sdc
+}
 
 write_timing_model -library_name rfe_channel_$corner $build_dir/rfe_channel_$corner.lib
 

@@ -100,19 +100,21 @@ foreach inst [$block getInsts] {
 
 # ---- Engine band SRAMs ----------------------------------------------------
 
-# The delay line of the first butterfly stage sits west of the center,
-# facing the input registers. The reorder RAM sits east of the center, facing
-# the output registers at the mag_ and rd_ pins.
+# The register files stand in the corners of the band, the delay line of the
+# first butterfly stage at the west end facing east and the reorder RAM at
+# the east end facing west. Placed inside the band they blocked M1 to M4 over
+# three quarters of its height, and its east-west traffic overflowed there.
 set center_x [expr {($core_x0 + $core_x1) / 2.0}]
-set band_y   [expr {ceil(($core_y0 + 4.0) / $m4_pitch) * $m4_pitch}]
+set band_y   [expr {ceil($core_y0 / $m4_pitch) * $m4_pitch}]
 
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeregfile_64x64"} {
-    set x [expr {round(($center_x - 48.0) / $site_width) * $site_width}]
+  set master [$inst getMaster]
+  if {[$master getName] eq "fakeregfile_64x64"} {
+    set x [expr {ceil($core_x0 / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $band_y] -orientation MY
-  } elseif {$master eq "fakeregfile_128x64"} {
-    set x [expr {round(($center_x + 40.0) / $site_width) * $site_width}]
+  } elseif {[$master getName] eq "fakeregfile_128x64"} {
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set x [expr {floor(($core_x1 - $width) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $band_y] -orientation R0
   }
 }
@@ -172,6 +174,23 @@ foreach row [$block getRows] {
   }
 }
 
+# ---- Channel regions ------------------------------------------------------
+
+# Above the band a net can only run north-south, so a cell in channel g that
+# serves another channel forces a wire over a bank column. Each channel is an
+# exclusive region, and the place stage fills it with the cells of bank group
+# g alone.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x0 [expr {$core_x0 + $pair_gap + $pair * ($pair_width + $pair_gap)}]
+  set x0 [expr {round($x0 / $site_width) * $site_width + $bank_width}]
+  set x1 [expr {$x0 + $channel}]
+  set region [odb::dbRegion_create $block bank_channel$pair]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($south_y * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  odb::dbGroup_create $region bank_channel$pair
+}
+
 # ---- Pins -----------------------------------------------------------------
 
 # Every pin is on the south edge, which faces the spine. clk is at the center,
@@ -188,12 +207,17 @@ set_io_pin_constraint -region [south_region [expr {$center_x + 1}] [expr {$cente
   -pin_names [get_ports {rd_* mag_*}]
 set_io_pin_constraint -region [south_region [expr {$center_x - 95}] [expr {$center_x - 62}]] \
   -pin_names [get_ports {ring_*}]
-set_io_pin_constraint -region [south_region [expr {$center_x - 120}] [expr {$center_x - 96}]] \
+set_io_pin_constraint -region [south_region [expr {$center_x - 112}] [expr {$center_x - 96}]] \
   -pin_names [get_ports {scan_in*}]
 set_io_pin_constraint -region [south_region [expr {$center_x + 62}] [expr {$center_x + 100}]] \
   -pin_names [get_ports {scan_out*}]
 
-place_pin -pin_name clk -layer M5 -location [list $center_x 0.0] -pin_size {0.048 0.5}
+# clk sits on an M5 track and inside the die like the other pins. Centered
+# on the edge and between tracks, the router found no way into it (DRT-0255).
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set clk_x [expr {($track_origin + round(($center_x * $dbu - $track_origin) / $track_step) * $track_step) / double($dbu)}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0.042] -pin_size {0.024 0.084}
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude top:*

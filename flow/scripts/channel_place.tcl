@@ -8,6 +8,7 @@ set report_dir   $build_dir/reports
 file mkdir $report_dir
 
 source [file dirname [info script]]/channel_libs.tcl
+source [file dirname [info script]]/channel_regions.tcl
 
 read_db $build_dir/4_scan.odb
 read_sdc $::env(SDC_FILE)
@@ -24,7 +25,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# ---- Global placement -----------------------------------------------------
+# ---- Tie cells and buffers ------------------------------------------------
 
 # Synthesis leaves one tie cell of each kind for the whole partition
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -35,112 +36,95 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 
 remove_buffers
 
+# ---- Bank group cells -----------------------------------------------------
+
+# The registers and bank wrappers of group g carry its name. Unnamed logic
+# joins the group when all its loads, or all its drivers, are in the group
+# already. That takes in the address mux, the read compare and the first
+# select level, and leaves the final select and the range packer outside.
+set block [ord::get_db_block]
+
+array set member {}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^u_ct_buffer\.g_group\\\[(\d)\\\]\.} [$inst getName] -> group]} {
+    set member($inst) $group
+  } elseif {[string match CORE* [$master getType]] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+            && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]} {
+    lappend candidates $inst
+  }
+}
+
+proc side_group {inst direction} {
+  global member
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {($direction eq "loads") != [$iterm isOutputSignal]} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] == [$iterm isOutputSignal]} continue
+      set peer [$other getInst]
+      if {![info exists member($peer)]} {
+        return ""
+      }
+      if {$member($peer) ni $groups} {
+        lappend groups $member($peer)
+      }
+    }
+  }
+  return [expr {[llength $groups] == 1 ? $groups : ""}]
+}
+
+set joined 1
+while {$joined > 0} {
+  set joined 0
+  set remaining {}
+  foreach inst $candidates {
+    set group [side_group $inst loads]
+    if {$group eq ""} {
+      set group [side_group $inst drivers]
+    }
+    if {$group eq ""} {
+      lappend remaining $inst
+    } else {
+      set member($inst) $group
+      incr joined
+    }
+  }
+  set candidates $remaining
+}
+
+foreach region [$block getRegions] {
+  regexp {\d+$} [$region getName] group
+  set region_group [lindex [$region getGroups] 0]
+  set area 0.0
+  foreach {inst owner} [array get member] {
+    if {$owner != $group || [[$inst getMaster] isBlock]} continue
+    $region_group addInst $inst
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
+  }
+  puts [format "Region %s: %d cells, %.0f um2" [$region getName] [llength [$region_group getInsts]] $area]
+}
+
+# ---- Global placement -----------------------------------------------------
+
 global_placement -timing_driven -density 0.60
+
+# The buffers that the timing-driven placer keeps belong to no channel and
+# drive several, so they are taken out again. Keeping none from the start
+# made the placer diverge (GPL-0307).
+remove_buffers
+
+puts "Nets spanning channels after global placement: [dict size [spanning_nets]]"
 
 # ---- Scan chains ----------------------------------------------------------
 
-set block [ord::get_db_block]
-
-# Name of the port that clocks a net, through any clock gates
-proc clock_port {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set input [$driver findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$driver findITerm A]
-    }
-    set net [$input getNet]
-  }
-}
-
-# One clock domain and one clock edge per chain, so that no chain needs a
-# lockup latch. The ring_clk flops take the last chain, which the SDC times
-# on ring_clk.
-set rising  {}
-set falling {}
-set ring    {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDF* $master]} continue
-  if {[clock_port [[$inst findITerm CLK] getNet]] eq "ring_clk"} {
-    lappend ring $inst
-  } elseif {[string match SDFL* $master]} {
-    lappend falling $inst
-  } else {
-    lappend rising $inst
-  }
-}
-
-set chain_count    [llength [get_ports scan_in*]]
-set core_chains    [expr {$chain_count - 1}]
-set falling_chains [expr {max(1, round($core_chains * [llength $falling] / double([llength $falling] + [llength $rising])))}]
-set rising_chains  [expr {$core_chains - $falling_chains}]
-
-# Flops are ordered along a serpentine of 10 um columns and cut into chains
-# of equal length, so every chain covers one compact region and runs up and
-# down the channels instead of across the banks.
-proc serpentine {insts strip_width} {
-  set keyed {}
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    set strip [expr {$x / $strip_width}]
-    set along [expr {$strip % 2 ? -$y : $y}]
-    lappend keyed [list $strip $along $inst]
-  }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
-  }
-  return $ordered
-}
-
-set strip_width [expr {10 * [$block getDefUnits]}]
-set chains {}
-foreach {group count} [list $rising $rising_chains $falling $falling_chains] {
-  set ordered [serpentine $group $strip_width]
-  set total   [llength $ordered]
-  for {set piece 0} {$piece < $count} {incr piece} {
-    set first [expr {$piece * $total / $count}]
-    set last  [expr {($piece + 1) * $total / $count - 1}]
-    lappend chains [lrange $ordered $first $last]
-  }
-}
-lappend chains [serpentine $ring $strip_width]
-
-set chain 0
-foreach flops $chains {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net  [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  puts "Scan chain $chain: [llength $flops] flops"
-  if {[llength $flops] > 400} {
-    puts "Scan chain $chain is over the 400-flop limit: more scan ports are needed"
-  }
-  incr chain
-
-  # The RTL tied the port low. A tie cell left without loads is removed.
-  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbNet_destroy $tie_net
-  }
-}
+source [file dirname [info script]]/channel_stitch.tcl
 
 # ---- Port buffers ---------------------------------------------------------
 
@@ -148,11 +132,53 @@ foreach flops $chains {
 # that they are driven by the chains.
 buffer_ports -inputs -outputs
 
+# ---- Channel mouth buffers ------------------------------------------------
+
+# A net that reaches more than one channel (the write word, the addresses,
+# rst and scan_en among others) gets a buffer in the band under each channel
+# that it enters. The trunk then runs in the band, and each channel is fed
+# from its mouth.
+set master    [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set mouth_y   [expr {[[lindex [[lindex [$block getRegions] 0] getBoundaries] 0] yMin] - 2 * [$master getHeight]}]
+set mouth_x   {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend mouth_x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+}
+
+set mouths 0
+dict for {net zones} [spanning_nets] {
+  set driver_zone ""
+  dict for {zone iterms} $zones {
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver_zone $zone
+      }
+    }
+  }
+  dict for {zone iterms} $zones {
+    if {$zone eq $driver_zone} continue
+    set buffer [odb::dbInst_create $block $master channel_mouth${zone}_$mouths]
+    set branch [odb::dbNet_create $block channel_mouth${zone}_${mouths}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [lindex $mouth_x $zone] $mouth_y
+    $buffer setPlacementStatus PLACED
+    incr mouths
+  }
+}
+puts "Channel mouth buffers: $mouths"
+
 # ---- Repair and legalization ----------------------------------------------
 
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
+join_channel_regions
 detailed_placement
 check_placement -verbose
 
@@ -160,6 +186,8 @@ check_placement -verbose
 global_connect
 
 write_db $build_dir/5_place.odb
+
+puts "Nets spanning channels after legalization: [dict size [spanning_nets]]"
 
 # ---- Timing ---------------------------------------------------------------
 
