@@ -431,13 +431,17 @@ group's nets and of the clock trunk.
 
 Each partition is a rectangle of about 250 x 216 um. In R0 its pins are on
 the south edge, with ``clk`` at the center. The engine occupies a band about
-44 um high along that edge, with the input registers at the pins, the
-delay-line RAM beside the first FFT stage and the reorder RAM beside the
-output registers. The sixteen corner-turn banks fill the rest in two rows of
+44 um high along that edge, with the input registers at the pins. The
+delay-line RAM stands at the band's west corner and the reorder RAM at its
+east corner, which leaves the band's middle to the nets that run down from
+the channels. The sixteen corner-turn banks fill the rest in two rows of
 eight. Their columns are paired face to face (MY and R0), so each 14 um
 channel serves four banks and holds their address and data registers and the
-first level of read select. The final select and the engine input register
-sit at the center of the band's north edge. The sizes are derived below.
+first level of read select. Each channel is a placement region of its own
+bank group, because over the banks only M5 is free and it runs north to
+south, so a net that joins two channels above the band cannot be routed. The
+final select and the engine input register sit at the center of the band's
+north edge. The sizes are derived below.
 
 =====================  ===========================  =====================================
 Item                   Value                        Derivation
