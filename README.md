@@ -87,11 +87,13 @@ of its sources changes. `build/` is not committed.
 
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
 with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
-32a1546 and in 18 min 28 s on c8c9a8c. It runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition
-flow through global placement with `signoff run --early` on the placed
-database and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and
-`signoff run --early` on the top's synthesized netlist.
+32a1546, in 18 min 28 s on c8c9a8c and in 20 min 52 s on 7bc7cca. It runs
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+four-state reset simulation (`make xprop`), the partition flow through
+global placement with `signoff run --early` on the placed database and the
+floorplan rules of `flow/scripts/check_floorplan.tcl`, and `signoff run
+--early` on the top's synthesized netlist, timed against views of the placed
+partition.
 
 ## Open items
 
