@@ -33,6 +33,7 @@ top place 5            rfe_top      9928227   placement    -486.5      -42,846  
 top place 6            rfe_top      a8793e8   placement    0.0         0.0           +10.0      -         -      445,297
 top place 7            rfe_top      a8793e8   placement    0.0         0.0           +10.1      -         -      445,781
 top place 8            rfe_top      68658ca   placement    0.0         0.0           +10.1      -         -      445,766
+top place 9            rfe_top      68658ca   placement    0.0         0.0           +10.0      -         -      445,772
 top cts 1              rfe_top      -         clock tree   -98.6       -99.1         +0.2       -         -      445,982
 top route 1            rfe_top      -         routing      -           -             -          31,381    -      -
 top route 2            rfe_top      -         routing      -           -             -          2,589     -      -

@@ -242,3 +242,27 @@ Both rails are now under the top's 1.5% share in this estimate, which
 leaves out the partitions' current. The slew misses are of the kind
 described for run 7 and are judged again after global routing. The picture
 ``rfe_top_placed.png`` is drawn from run 8's database.
+
+Run 9: the lane FIFOs whole in their fence
+==========================================
+
+The global routes of run 6 (``runs/top_route.rst``) overflowed at the edge
+of the lane-write fence, which every FIFO entry bit crossed on its way to
+the read multiplexer beyond it. Run 9 fences each lane FIFO whole, its
+multiplexer and read registers included, so that only the selected words
+leave it. The fence grew from 50 to 80 um along the spine and holds 8,440
+cells. Run 9 starts from run 8's grid, on the same netlist.
+
+======================================  ===============  ===============
+Item                                    Run 8            Run 9
+======================================  ===============  ===============
+WNS / TNS at SS (ps)                    0.0 / 0.0        0.0 / 0.0
+Worst setup slack (ps)                  +2.4             +0.1
+Worst hold at SS and FF (ps)            +10.1            +10.0
+Slew misses                             167              160
+IR estimate, VDD / VSS worst            1.10% / 0.98%    1.07% / 0.98%
+======================================  ===============  ===============
+
+Its clock tree stage (``make top_cts``, with the partition latency assumed
+as in ``runs/top_route.rst``) and a global route are recorded in
+``runs/top_route.rst``.

@@ -162,14 +162,14 @@ proc join_group {group insts} {
 
 # ---- West end -------------------------------------------------------------
 
-# The write side of every lane FIFO (entries, write pointer, read pointer
-# synchronizer, overflow toggle) fills the full spine height at the west
-# edge, under the lane pins. The read
-# side and the deskew follow in the middle band.
+# Every lane FIFO, its read multiplexer included, fills the full spine
+# height at the west edge, under the lane pins. With the multiplexer outside
+# it, all 2,176 entry bits crossed the fence's edge and global routing
+# overflowed there. The deskew follows in the middle band.
 set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
 set spine_height [expr {$spine_y1 - $spine_y0}]
 
-set lane_write   [matching_insts {^u_lane_front/g_lane_[ab]\\\[\d\\\]\.u_fifo/(g_entry|g_read_sync|write_|overflow_toggle_q)}]
+set lane_write   [matching_insts {^u_lane_front/g_lane_[ab]\\\[\d\\\]\.u_fifo/}]
 set lane_write_x [expr {[$core xMin] + [region_length $lane_write $spine_height]}]
 make_region spine_lane_write [$core xMin] $spine_y0 $lane_write_x $spine_y1 $lane_write
 
