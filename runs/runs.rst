@@ -37,6 +37,8 @@ top place 9            rfe_top      68658ca   placement    0.0         0.0      
 top cts 1              rfe_top      -         clock tree   -98.6       -99.1         +0.2       -         -      445,982
 top route 1            rfe_top      -         routing      -           -             -          31,381    -      -
 top route 2            rfe_top      -         routing      -           -             -          2,589     -      -
+top cts 2              rfe_top      68658ca   clock tree   -50.2       -151.2        0.0        -         -      -
+top route 3            rfe_top      68658ca   routing      -           -             -          not read  -      -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  =====  ===========
 
 The records are partition_placement.rst, partition_route.rst,

@@ -159,3 +159,41 @@ the netlist and SPEF files and the sign-off run were not made, and no DRC
 count exists. ``top_route.tcl`` has run only up to its global route, and
 ``top_final.tcl`` and the GDS merge have not run. The merge has no partition GDS yet, and would leave
 ``rfe_channel`` empty. The clock figures are from placement estimates only.
+
+6 Run 9: clock tree and global route
+====================================
+
+Placement run 9 fences each lane FIFO whole, its read multiplexer included
+(``runs/top_placement.rst``). Its clock tree stage (``make top_cts``, same
+assumed partition latency) gave the figures below.
+
+=====================================================  =============  =============  ==========
+Item (ps)                                              SS             FF             Budget
+=====================================================  =============  =============  ==========
+Partition clock pins, min to max                       239.9 - 272.7  172.4 - 196.1  260
+Partition clock pins, spread of the means              2.3            2.1            10
+Top registers against the mean sink, without derates   -25.4 / +20.1  -20.6 / +21.8  20
+Insertion delay, largest                               562.3          379.5          540
+Domain skew, with derates                              112.3          85.3           80
+Domain skew, without derates                           45.5           42.3           80
+=====================================================  =============  =============  ==========
+
+Timing after the tree and its repair was -50.2 ps (TNS -151.2 ps) with hold
+at 0.0 ps. The failing path is the east interface::
+
+   out_ready (input)   u_east_port/u_output_gate/u_icg/ENA (ICGx2_ASAP7_75t_R)   -50.2
+
+``out_ready`` arrives 650 ps into the cycle and reaches the enable of the
+clock gate of the 274-bit output register. The gate's clock pin sits ahead
+of its registers by the depth of the tree below it, which the tap padding
+does not see, so the enable loses that much of the 350 ps left inside the
+block. Several smaller gates on the output register, each with a shallow
+tree, would move their clock pins closer to the registers' arrival. That is
+an RTL change, and it was not made in this run.
+
+A global route of the tree database, without the multiplexer move of the
+route stage (30 iterations, congestion allowed, ``clk`` not routed), had
+overflow left after its first pass and was still in its extra iterations
+(at least 20 of 30) after 63 minutes on one thread, when it was stopped.
+Its output was buffered, so no overflow figure was read, and whether the
+fence removes the overflow is not known.

@@ -13,18 +13,20 @@ per range bin as 256-bit words. The block has 144 SRAM macros.
 
 ![rfe_top placed](runs/rfe_top_placed.png)
 
-The pictures show `rfe_channel` after placement (run 3 of
-runs/partition_placement.rst), with sixteen corner-turn banks in two rows of
-eight paired face to face around 14 um channels and the FFT engine band along
-the south edge where the pins are, and `rfe_top` (run 8 of
+The pictures show `rfe_channel` after placement (run P5 of
+runs/partition_route.rst), with sixteen corner-turn banks in two rows of
+eight paired face to face around 14 um channels, each channel a placement
+region of its bank group, the FFT engine band along the south edge where
+the pins are and the two register files at its corners, and `rfe_top` (run 8 of
 runs/top_placement.rst), with the eight partitions around the spine of top
 logic.
 
 **Status: not signed off.** The RTL, testbench, reference model and
-constraints are complete, and both levels are placed. Clock trees, routing,
-GDS and the full sign-off run are the next work; nothing below the placement
-stage has been built. Each figure names the run or record that made it, and
-the records name their commits.
+constraints are complete. Both levels are placed and have their clock
+trees, and the partition's global route has no overflow. Neither level has
+been routed in detail yet, so no GDS, hand-off views, full sign-off run or
+flat timing exists, and RTL freeze has not been declared. Each figure names
+the run or record that made it, and the records name their commits.
 
 ## Targets and measured results
 
@@ -34,21 +36,27 @@ the run that measured it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | `signoff --only bench`, test=workload |
-| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | `signoff --only bench` |
+| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | `signoff --only bench`, CI on 7bc7cca |
 | Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | runs/coverage.rst |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | runs/coverage.rst |
-| Setup at SS, 5% OCV, partition | 0 ps | 0.0 ps after placement, ideal clocks | runs/partition_placement.rst |
-| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps (worst +2.4 ps) after placement with timing repair, ideal clocks | runs/top_placement.rst, run 8 |
-| Hold at SS and FF | 0 ps | not measured (no clock tree) | |
-| Insertion delay | 595 ps | not measured | |
-| Skew, whole domain | 100 ps | not measured | |
-| Hold buffers | under 10% of cell area | not measured | |
-| SLVT share | at most 28% of cells | not measured | |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | |
+| Setup at SS, 5% OCV, partition | 0 ps | -1.9 ps after the clock tree and global route, estimated parasitics | runs/partition_route.rst |
+| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps after placement (run 9); -50.2 ps after the clock tree (`out_ready` to the east port's clock gate) | runs/top_placement.rst, runs/top_route.rst |
+| Hold at SS and FF | 0 ps | partition +9.96 ps, top 0.0 ps, after the clock tree, estimated parasitics | runs/partition_route.rst, runs/top_route.rst |
+| Insertion delay, both levels | 595 ps | not measured flat; top tree estimate 562.3 ps at SS with derates, on an assumed partition latency of 250 ps | runs/top_route.rst |
+| Skew, whole domain | 100 ps | not measured flat; top estimate 112.3 ps with derates, 45.5 ps without; partition alone 109.6 ps at SS | runs/top_route.rst, runs/partition_route.rst |
+| Partition clock pin to sink latency | plan 280 ps, spread 50 ps | SS 247.2 to 356.8 ps, FF 143.4 to 224.5 ps, placement parasitics | runs/partition_route.rst |
+| Hold buffers | under 10% of cell area | partition 1.66%, top 1.66%, after the clock tree | `make hold_buffer_share` |
+| SLVT share | at most 28% of cells | 9.6% of the design (partition 8.3%, top 20.6%) | `make slvt_share` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | top placement estimate 1.07% VDD, 0.98% VSS, partitions' current left out; partition not measured | runs/top_placement.rst, run 9 |
 | Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
 | Top cells | estimate 17,000 | 37,500 at synthesis, 41,250 placed (taps aside) | runs/top_placement.rst, run 6 |
-| Partition starting utilization | 54% | 54.0% | flow/scripts/check_floorplan.tcl |
-| Scan chains | at most 400 flops | top: 11,542 flops on 32 chains, at most 374 each; partition: 7,964 flops on 22 chains, lengths not yet reported | runs/top_placement.rst, run 6; partition place stage |
+| Partition starting utilization | 54% | 54.0% (248.94 x 216 um) | flow/scripts/check_floorplan.tcl |
+| Top outline and channels | about 2:1, channels at most 12 um | 1,051.9 x 500.6 um (2.1:1), channels 9.6 to 10.0 um | top floorplan log |
+| Routing layers | top M1 to M7, partition M1 to M5 | as set in the stages | flow/scripts/check_floorplan.tcl |
+| Scan chains | at most 400 flops | top 11,542 flops on 32 chains, at most 374; partition 7,964 on 22 chains, at most 391 | runs/top_placement.rst, runs/partition_route.rst |
+| Scan shift, every chain | all pass | 22 partition chains and 208 top chains pass on placed databases | runs/own_checks.rst |
+| Four-state reset | no control output unknown | passes at both levels | `make xprop`, runs/own_checks.rst |
+| Clock-domain crossings | every crossing listed | passes at both levels on placed databases | `signoff --only crossings` |
 
 ## Layout of the repository
 
@@ -74,9 +82,9 @@ NumPy, and the ASAP7 platform of the flow.
 
 ## Building
 
-    make channel_place        # partition: synthesis, floorplan, grid, scan, placement
-    make channel_views        # partition abstract and one-corner timing views
-    make top_place            # top: synthesis, floorplan, grid, placement
+    make channel              # partition: synthesis to GDS, views and clock latency
+    make top_final            # top: synthesis to GDS
+    make -k signoff           # both levels, the sign-off command and the own checks
     make model                # reference model self-checks
     make -j4 ci               # the test command
 
@@ -97,15 +105,22 @@ partition.
 
 ## Open items
 
-- Global routing of the partition overflows over the bank columns (27,298
-  overflows at 21% average usage), which must be solved before detailed
-  routing.
-- The top's placed database (run 8) has 167 slew misses on the nets from
-  the north pins, estimated with the platform's average wire resistance;
-  they are judged again after global routing.
+- Detailed routing of the partition has not converged: the first pass left
+  15,464 violations (mostly M2 end-of-line and shorts) and the second pass
+  11,694 at its half, after about an hour (runs/partition_route.rst).
+- The partition's clock spread is 109.6 ps at SS against the plan's 50 ps,
+  and its latency reaches 356.8 ps against 280 ps.
+- The top has no global route without overflow: the route of run 9, with
+  each lane FIFO fenced whole, was stopped after 63 minutes in its extra
+  iterations (runs/top_route.rst), and the top has no detailed route.
+- The east interface misses setup by 50.2 ps after the top's clock tree:
+  `out_ready` reaches the enable of the clock gate of the 274-bit output
+  register, whose clock pin sits ahead of its registers by the depth of the
+  gated tree.
+- The top's timing uses the partition's placed views with an ideal clock,
+  shifted by an assumed latency (250 ps at SS, 150 ps at FF), until the
+  routed partition gives its own.
+- No full sign-off run exists at either level, so signoff/pending lists only
+  the project's own checks that cannot pass yet.
 - The nine testbench runs take about 38 s on a quiet machine and 42 s at a
   load of ten, against the sign-off tool's aim of 40 s.
-- Clock trees, routing, GDS, the hand-off views, the full sign-off runs, the
-  flat timing and the project's own scripts for insertion delay, skew,
-  hold-buffer area, SLVT share, scan shift and four-state reset simulation
-  are not built yet.
