@@ -77,19 +77,38 @@ module rfe_east_port
     end
   end
 
-  // The word register loads through a clock gate, so out_ready, which
-  // arrives 650 ps into the cycle, drives one gate enable and not the
-  // select of 274 flops
-  rfe_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
-  );
+  // The word register loads through clock gates, so out_ready, which
+  // arrives 650 ps into the cycle, drives gate enables and not the select of
+  // 273 flops. Each gate clocks a slice of at most 32 of them, so that its
+  // clock pin sits close to its registers' arrival: a single gate ahead of a
+  // deep tree took that tree's delay from the enable's time.
+  localparam int SLICES  = CHANNELS + 1;
+  localparam int SLICE_W = 32;
 
-  always_ff @(posedge output_clk) begin
-    {out_data, out_range, out_doppler, out_tx} <= skid_valid_q ? skid_q[WORD_W-1:1] : head_word[WORD_W-1:1];
+  logic [WORD_W-2:0] next_word;
+  logic [WORD_W-2:0] word_q;
+
+  assign next_word = skid_valid_q ? skid_q[WORD_W-1:1] : head_word[WORD_W-1:1];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_out_slice
+    localparam int LOW  = s * SLICE_W;
+    localparam int HIGH = (s == SLICES - 1) ? WORD_W - 2 : LOW + SLICE_W - 1;
+
+    logic slice_clk;
+
+    rfe_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      word_q[HIGH:LOW] <= next_word[HIGH:LOW];
+    end
   end
+
+  assign {out_data, out_range, out_doppler, out_tx} = word_q;
 
   // The last-word flag has a reset and is cleared with out_valid, so it is
   // never unknown while no word has been shown
