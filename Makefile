@@ -167,16 +167,24 @@ clean_channel:
 TOP_BUILD     ?= build/rfe_top
 CHANNEL_VIEWS ?= $(CHANNEL_BUILD)
 
+# The top is placed, clocked and routed against the partition's early views
+# (from its placed database): the abstract's pins and keep-outs are fixed at
+# the partition's floorplan, so the top need not wait for the routed
+# partition. The final stage, the GDS merge and sign-off read the routed
+# views in CHANNEL_VIEWS.
+TOP_EARLY_VIEWS ?= $(CHANNEL_BUILD)/early_views
+
 TOP_SDC       = constraints/rfe_top_func.sdc
 TOP_ORFS      = $(abspath $(TOP_BUILD))/orfs
 TOP_YOSYS     = $(TOP_ORFS)/results/asap7/rfe_top/base/1_2_yosys.v
 TOP_LIBS      = flow/scripts/top_libs.tcl
 TOP_VIEWS     = $(addprefix $(CHANNEL_VIEWS)/rfe_channel, .lef _slow.lib _fast.lib)
+TOP_VIEWS_EARLY = $(addprefix $(TOP_EARLY_VIEWS)/rfe_channel, .lef _slow.lib _fast.lib)
 
 # Same cell restrictions as the partition
 TOP_DONT_USE  = $(CHANNEL_DONT_USE)
 
-TOP_OPENROAD  = BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+TOP_OPENROAD  = BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(abspath $(TOP_EARLY_VIEWS)) \
                 openroad -exit -no_init -threads $(NUM_CORES)
 
 include flow/rfe_top/sources.mk
@@ -189,20 +197,20 @@ top_pdn:       $(TOP_BUILD)/3_pdn.odb
 top_bumps:     signoff/rfe_top_bumps.toml
 top_place:     $(TOP_BUILD)/4_place.odb
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_VIEWS) $(TOP_SDC) flow/rfe_top/config.mk flow/rfe_top/sources.mk
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TOP_VIEWS_EARLY) $(TOP_SDC) flow/rfe_top/config.mk flow/rfe_top/sources.mk
 	mkdir -p $(TOP_BUILD)/logs
 	rm -f $(TOP_YOSYS)
 	$(MAKE) -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/rfe_top/config.mk \
 	  WORK_HOME=$(TOP_ORFS) \
 	  NUM_CORES=$(NUM_CORES) \
-	  CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+	  CHANNEL_VIEWS=$(abspath $(TOP_EARLY_VIEWS)) \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  $(TOP_YOSYS)
 	cp $(TOP_YOSYS) $@
 	cp $(TOP_ORFS)/reports/asap7/rfe_top/base/synth_stat.txt $(TOP_BUILD)/logs/1_synth_stat.txt
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) flow/scripts/top_floorplan.tcl $(TOP_LIBS) $(TOP_SDC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_VIEWS_EARLY) flow/scripts/top_floorplan.tcl $(TOP_LIBS) $(TOP_SDC)
 	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/2_floorplan.log flow/scripts/top_floorplan.tcl
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/scripts/top_pdn.tcl
@@ -248,13 +256,13 @@ top_cts:   $(TOP_BUILD)/5_cts.odb
 top_route: $(TOP_BUILD)/6_route.odb
 top_final: $(TOP_BUILD)/final.gds
 
-$(TOP_STAGE_VIEWS)/rfe_channel_slow.lib: $(TOP_VIEWS) flow/scripts/top_views.tcl
+$(TOP_STAGE_VIEWS)/rfe_channel_slow.lib: $(TOP_VIEWS_EARLY) flow/scripts/top_views.tcl
 ifeq ($(PARTITION_VIEWS_IDEAL),1)
-	tclsh flow/scripts/top_views.tcl $(CHANNEL_VIEWS) $(TOP_STAGE_VIEWS) \
+	tclsh flow/scripts/top_views.tcl $(TOP_EARLY_VIEWS) $(TOP_STAGE_VIEWS) \
 	  $(PARTITION_LATENCY_SLOW) $(PARTITION_LATENCY_FAST) $(PARTITION_CLOCK_PIN_CAP)
 else
 	mkdir -p $(TOP_STAGE_VIEWS)
-	cp $(TOP_VIEWS) $(TOP_STAGE_VIEWS)
+	cp $(TOP_VIEWS_EARLY) $(TOP_STAGE_VIEWS)
 endif
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
@@ -264,9 +272,11 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
 	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_route.tcl
 
-# Also writes final.def, final.v and final_slow.spef, final_fast.spef
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route.odb flow/scripts/top_final.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
-	$(TOP_STAGE) -log $(TOP_BUILD)/logs/7_final.log flow/scripts/top_final.tcl
+# Also writes final.def, final.v and final_slow.spef, final_fast.spef. Its
+# reports time the top against the routed partition's views.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route.odb flow/scripts/top_final.tcl $(TOP_LIBS) flow/scripts/top_clock.tcl $(TOP_VIEWS) $(TOP_SDC)
+	BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/7_final.log flow/scripts/top_final.tcl
 
 $(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)
 	mkdir -p $(dir $@)
@@ -338,7 +348,7 @@ check_channel_floorplan: ci_channel_flow
 
 # The top is synthesized against views of the placed partition, with
 # estimated wires and an ideal clock, so that CI needs no routed partition
-CI_VIEWS     = $(CHANNEL_BUILD)/early_views
+CI_VIEWS     = $(TOP_EARLY_VIEWS)
 CI_TOP_BUILD = build/ci_top
 
 $(CI_VIEWS)/rfe_channel.lef: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_views.sha

@@ -23,8 +23,16 @@ set_propagated_clock [all_clocks]
 
 # ---- Global route ---------------------------------------------------------
 
+# The first detailed route (one adjustment of 0.25 on M2 to M5) gave most of
+# its guides to M2 and M3 (134,245 and 78,905 against 14,634 on M4) and
+# ended its first pass with 15,464 violations, 8,450 of them on M2 at cell
+# pins. M2 and M3 now keep more of their tracks for pin access: on that
+# run's tree database the global route then put 15% less wire on M2, with
+# no overflow.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M5 0.25
 
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/7_global_route_congestion.rpt
@@ -60,9 +68,12 @@ check_antennas -report_file $report_dir/7_antennas.rpt
 
 # ---- Detailed route -------------------------------------------------------
 
+# Routed on M2 to M5 only, as the partition's layer plan states
 detailed_route \
   -output_drc $report_dir/7_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M5 \
   -verbose 1
 
 write_db $build_dir/7_route.odb

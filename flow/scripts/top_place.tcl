@@ -127,14 +127,17 @@ proc matching_insts {pattern} {
   return $insts
 }
 
-proc region_length {insts height} {
+proc region_length {insts height {region_density ""}} {
   global density dbu
+  if {$region_density eq ""} {
+    set region_density $density
+  }
   set area 0.0
   foreach inst $insts {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set length [expr {$area / ($density * $height)}]
+  set length [expr {$area / ($region_density * $height)}]
   return [expr {int(ceil($length / (10.0 * $dbu))) * 10 * $dbu}]
 }
 
@@ -198,9 +201,15 @@ make_region spine_east $east_x $middle_y0 $east_port_x $middle_y1 $east
 # ---- Center and partition bands -------------------------------------------
 
 # Sequencer, window table, registers, read-out, band decision and the
-# magnitude registers that feed it at the center
+# magnitude registers that feed it at the center. At a density of 0.5 the
+# window table's 128 entries, each with its own clock gate, overflowed the
+# horizontal tracks at the region's west end in global routing (run 9: 1,588
+# overflows after two iterations, nearly all at x = 400 to 500 um, with nets
+# of u_window_table in 370 of the 418 gcells reported), so the center is
+# spread at 0.4.
+set center_density 0.4
 set center [matching_insts {^(u_sequencer|u_window_table|u_top_regs|u_readout|u_band_decision)/|u_spine_mag/mag_val}]
-set center_half [expr {[region_length $center [expr {$middle_y1 - $middle_y0}]] / 2}]
+set center_half [expr {[region_length $center [expr {$middle_y1 - $middle_y0}] $center_density] / 2}]
 make_region spine_center [expr {$spine_center - $center_half}] $middle_y0 \
   [expr {$spine_center + $center_half}] $middle_y1 $center
 
