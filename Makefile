@@ -30,7 +30,7 @@ endef
 .PHONY: FORCE
 
 .PHONY: all channel channel_synth channel_floorplan channel_pdn channel_scan channel_place clean_channel
-.PHONY: channel_cts channel_route channel_final channel_gds channel_views channel_latency
+.PHONY: channel_cts channel_groute channel_route channel_final channel_gds channel_views channel_latency
 .PHONY: top top_synth top_floorplan top_pdn top_bumps top_place clean_top
 
 all: channel
@@ -64,6 +64,7 @@ channel_pdn:       $(CHANNEL_BUILD)/3_pdn.odb
 channel_scan:      $(CHANNEL_BUILD)/4_scan.odb
 channel_place:     $(CHANNEL_BUILD)/5_place.odb
 channel_cts:       $(CHANNEL_BUILD)/6_cts.odb
+channel_groute:    $(CHANNEL_BUILD)/7_groute.odb
 channel_route:     $(CHANNEL_BUILD)/7_route.odb
 channel_final:     $(CHANNEL_BUILD)/final.odb
 channel_gds:       $(CHANNEL_BUILD)/final.gds
@@ -76,7 +77,8 @@ $(eval $(call stamp,channel_pdn,flow/scripts/channel_pdn.tcl))
 $(eval $(call stamp,channel_scan,flow/scripts/channel_scan.tcl rtl/rfe_pkg.sv))
 $(eval $(call stamp,channel_place,flow/scripts/channel_place.tcl flow/scripts/channel_stitch.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
 $(eval $(call stamp,channel_cts,flow/scripts/channel_cts.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
-$(eval $(call stamp,channel_route,flow/scripts/channel_route.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_groute,flow/scripts/channel_route.tcl $(CHANNEL_LIBS) $(CHANNEL_MODES)))
+$(eval $(call stamp,channel_route,flow/scripts/channel_droute.tcl flow/scripts/channel_libs.tcl))
 $(eval $(call stamp,channel_final,flow/scripts/channel_final.tcl $(CHANNEL_LIBS) constraints/rfe_channel_func.sdc))
 $(eval $(call stamp,channel_views,flow/scripts/channel_abstract.tcl constraints/rfe_channel_func.sdc))
 $(eval $(call stamp,channel_latency,flow/scripts/channel_latency.tcl constraints/rfe_channel_func.sdc))
@@ -108,8 +110,11 @@ $(CHANNEL_BUILD)/5_place.odb: $(CHANNEL_BUILD)/4_scan.odb $(STAMPS)/channel_plac
 $(CHANNEL_BUILD)/6_cts.odb: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_cts.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/6_cts.log flow/scripts/channel_cts.tcl
 
-$(CHANNEL_BUILD)/7_route.odb: $(CHANNEL_BUILD)/6_cts.odb $(STAMPS)/channel_route.sha
-	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_route.log flow/scripts/channel_route.tcl
+$(CHANNEL_BUILD)/7_groute.odb: $(CHANNEL_BUILD)/6_cts.odb $(STAMPS)/channel_groute.sha
+	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_groute.log flow/scripts/channel_route.tcl
+
+$(CHANNEL_BUILD)/7_route.odb: $(CHANNEL_BUILD)/7_groute.odb $(STAMPS)/channel_route.sha
+	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_route.log flow/scripts/channel_droute.tcl
 
 # One step writes the database, DEF, netlist and SPEF
 $(CHANNEL_BUILD)/final.odb: $(CHANNEL_BUILD)/7_route.odb $(STAMPS)/channel_final.sha
@@ -249,10 +254,11 @@ TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 TOP_CELL_GDS    = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS   = $(wildcard $(CHANNEL_BUILD)/final.gds)
 
-.PHONY: top_views top_cts top_route top_final
+.PHONY: top_views top_cts top_groute top_route top_final
 
 top_views: $(TOP_STAGE_VIEWS)/rfe_channel_slow.lib
 top_cts:   $(TOP_BUILD)/5_cts.odb
+top_groute: $(TOP_BUILD)/6_groute.odb
 top_route: $(TOP_BUILD)/6_route.odb
 top_final: $(TOP_BUILD)/final.gds
 
@@ -269,8 +275,11 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_STAGE) -log $(TOP_BUILD)/logs/5_cts.log flow/scripts/top_cts.tcl
 
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
-	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_route.tcl
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_groute.log flow/scripts/top_route.tcl
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_groute.odb flow/scripts/top_droute.tcl $(TOP_LIBS)
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_droute.tcl
 
 # Also writes final.def, final.v and final_slow.spef, final_fast.spef. Its
 # reports time the top against the routed partition's views.
@@ -390,5 +399,5 @@ own_checks: channel top_final
 	$(MAKE) xprop
 	$(MAKE) scan_shift_channel SCAN_CHANNEL_DB=$(CHANNEL_BUILD)/final.odb
 	$(MAKE) scan_shift_top SCAN_TOP_DB=$(TOP_BUILD)/final.odb
-	$(MAKE) hold_buffer_share slvt_share utilization
+	$(MAKE) hold_buffer_share slvt_share utilization sram_hold
 	$(MAKE) flat_timing

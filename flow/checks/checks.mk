@@ -22,9 +22,9 @@ FLAT_SDC               = constraints/rfe_top_func.sdc
 PD_STA      = sta -no_init -exit -threads $(NUM_CORES)
 PD_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: pd_checks flat_timing flat_timing_estimate hold_buffer_share slvt_share utilization
+.PHONY: pd_checks flat_timing flat_timing_estimate hold_buffer_share slvt_share utilization sram_hold
 
-pd_checks: flat_timing hold_buffer_share slvt_share utilization
+pd_checks: flat_timing hold_buffer_share slvt_share utilization sram_hold
 
 # ---- Cell counts ----------------------------------------------------------
 
@@ -67,3 +67,18 @@ flat_timing_estimate:
 	  $(PD_STA) $(PD_CHECKS_DIR)/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
+
+# ---- SRAM hold (design review DR-5) ---------------------------------------
+
+# Hold at FF on every SRAM input pin of the partition, without hold cells,
+# from the final netlist and the FF parasitics that sign-off extracts
+SRAM_NETLIST ?= $(FLAT_CHANNEL_NETLIST)
+SRAM_SPEF    ?= $(FLAT_CHANNEL_SPEF_DIR)/FF.spef
+SRAM_SDC     ?= constraints/rfe_channel_func.sdc
+
+.PHONY: sram_hold
+
+sram_hold:
+	SRAM_NETLIST=$(SRAM_NETLIST) SRAM_SPEF=$(SRAM_SPEF) SRAM_SDC=$(SRAM_SDC) \
+	  SRAM_REPORT_DIR=$(PD_CHECKS_BUILD)/sram_hold \
+	  $(PD_STA) $(PD_CHECKS_DIR)/sram_hold.tcl

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# channel_route.tcl  Global and detailed routing of rfe_channel
+# channel_route.tcl  Global routing and repair of rfe_channel
 # ---------------------------------------------------------------------------
 
 set build_dir    $::env(BUILD_DIR)
@@ -66,14 +66,5 @@ foreach corner {slow fast} {
 # the check runs only to show that nothing is judged.
 check_antennas -report_file $report_dir/7_antennas.rpt
 
-# ---- Detailed route -------------------------------------------------------
-
-# Routed on M2 to M5 only, as the partition's layer plan states
-detailed_route \
-  -output_drc $report_dir/7_route_drc.rpt \
-  -drc_report_iter_step 5 \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M5 \
-  -verbose 1
-
-write_db $build_dir/7_route.odb
+# The guides are kept in the database for the detailed route stage
+write_db $build_dir/7_groute.odb
