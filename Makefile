@@ -319,6 +319,16 @@ runs/rfe_top_placed.png: $(TOP_BUILD)/4_place.odb flow/scripts/picture_dump.tcl 
 	  openroad -exit -no_init flow/scripts/picture_dump.tcl
 	python3 flow/scripts/picture_draw.py $(TOP_BUILD)/picture_boxes.txt $@ 800
 
+# Small PNGs of the routed levels, drawn by KLayout from their GDS
+.PHONY: routed_pictures
+routed_pictures: runs/rfe_channel_routed.png runs/rfe_top_routed.png
+
+runs/rfe_channel_routed.png: $(CHANNEL_BUILD)/final.gds flow/scripts/gds_picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=500 -rd layers=M2,M3,M4,M5 -r flow/scripts/gds_picture.py
+
+runs/rfe_top_routed.png: $(TOP_BUILD)/final.gds flow/scripts/gds_picture.py
+	klayout -zz -rd gds=$< -rd png=$@ -rd width=800 -rd layers=M2,M3,M4,M5,M6,M7 -r flow/scripts/gds_picture.py
+
 # ---- Reference model ------------------------------------------------------
 
 include model/model.mk

@@ -548,8 +548,9 @@ SRAM inputs            half-cycle paths from rising-edge logic into the
 East outputs           350 ps inside the block (1,000 - 650), ``out_`` driven
                        straight from registers within 20 um of the east edge
 ``out_ready``          350 ps inside, to the load enables of the output stage
-                       only: the enable of the word register's clock gate and
-                       the valid flop
+                       only: the enables of the word register's nine clock
+                       gates, each over at most 32 flops so that its clock
+                       pin sits close to their arrival, and the valid flop
 Magnitude gather       five cycles of the six allowed: partition ``mag_``
                        register, spine register under the partition, register
                        at the center, three adder levels into the decision
