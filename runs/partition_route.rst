@@ -236,3 +236,56 @@ time. The following are known to be open:
   still places them beside the first FFT stage and the output registers.
 * The top's frozen views predate the new pin positions of ``clk`` and the
   scan inputs.
+
+7 Rebuild and detailed route (run R1)
+=====================================
+
+Run R1 is ``make channel`` from the floorplan on 7e96e13, with the ``clk``
+pin on its M5 track (section 4), on ten threads for routing and eight
+before. Placement and the tree repeat the figures of sections 1 to 3 within
+a few picoseconds: after the tree, setup -1.0 ps and hold +9.99 ps; the
+latency runs from 246.1 to 360.2 ps at SS (skew 114.1 ps) and from 142.8 to
+228.6 ps at FF (skew 85.8 ps), with derates.
+
+The first detailed route had given 134,245 guides to M2 and 78,905 to M3
+against 14,634 to M4, and 8,450 of its 15,464 first-pass violations were
+on M2 at cell pins. Three layer adjustments were tried on the earlier tree
+database, ten congestion iterations each, before the route stage was
+changed:
+
+===================================  ========  ===========================
+Adjustment M2 / M3 / M4 / M5         Overflow  M2 demand (against 198,295)
+===================================  ========  ===========================
+0.60 / 0.45 / 0.20 / 0.15            979       124,249
+0.45 / 0.35 / 0.20 / 0.20            30        153,115
+0.40 / 0.30 / 0.25 / 0.25            0         168,051
+===================================  ========  ===========================
+
+The route stage uses the last. On R1 the global route ended with no
+overflow (M2 24.1%, M3 31.9%, M4 22.8%, M5 16.4% of the derated tracks),
+and repair on its parasitics left setup at -6.47 ps (TNS -12.97 ps) and
+hold at +10.0 ps, after 305 buffers for slew and fanout and 307 hold
+buffers. Global and detailed routing are now separate stages
+(``7_groute.odb``, ``7_route.odb``).
+
+The detailed route converged in 1 h 41 min on ten threads (17.2 GB, peak
+20.5 GB). The violations after each pass were::
+
+   13,682  2,069  1,458  73  22  15  15  8  8  ...  8
+
+The first pass took 17.7 min, the second 22.1 min and the third 9.5 min;
+the later passes took a minute or less. The route ended after its 60th pass
+with 8 violations, all of one kind::
+
+   violation type: Metal Spacing
+     srcs: inst:u_ct_buffer.g_group[1].g_bank[1].u_bank.u_ram
+           net:u_ct_buffer.g_group[1].g_bank[3].u_bank.read_word[0]
+     bbox = (102.6480, 133.0560) - (102.6720, 133.1040) on Layer M4
+
+Each lies where two banks of a column abut at y = 133.056 um: the wire to
+the lowest read pin of the upper bank, on M4 at the macro's west edge,
+comes within the spacing of the lower bank's M4 keep-out. The router cannot
+clear it, since both shapes are fixed. The cure is a gap of a few M4 tracks
+between the stacked banks in the floorplan, which needs a new run from the
+floorplan and was not made in this session. The wire length is 470,583 um
+with 498,003 vias.

@@ -266,3 +266,27 @@ IR estimate, VDD / VSS worst            1.10% / 0.98%    1.07% / 0.98%
 Its clock tree stage (``make top_cts``, with the partition latency assumed
 as in ``runs/top_route.rst``) and a global route are recorded in
 ``runs/top_route.rst``.
+
+Run 10: the center spread, routed partition pins
+================================================
+
+Run 10 is ``make top_place`` on 7e96e13 from synthesis, against the early
+views of partition run R1 (``runs/partition_route.rst``, section 7), whose
+``clk`` pin now lies on its M5 track. The RTL has the east port's nine
+output clock gates of 9e8a57e. The center region is spread at a density of
+0.4 instead of 0.5, because a global route of run 9's tree database (two
+iterations, congestion allowed) ended with 1,588 overflows, nearly all at
+x = 400 to 500 um, at the west end of the center region, and 370 of the 418
+gcells that its report names carry nets of ``u_window_table``. The center
+region now runs from x = 401.0 to 651.0 um.
+
+======================================  ===============  ===============
+Item                                    Run 9            Run 10
+======================================  ===============  ===============
+WNS / TNS at SS (ps)                    0.0 / 0.0        -4.0 / -4.0
+Worst hold at SS and FF (ps)            +10.0            +10.1
+IR estimate, VDD / VSS worst            1.07% / 0.98%    1.05% / 0.96%
+Cells, taps included                    -                65,513
+======================================  ===============  ===============
+
+Its clock tree and routes are recorded in ``runs/top_route.rst``, section 7.

@@ -197,3 +197,78 @@ overflow left after its first pass and was still in its extra iterations
 (at least 20 of 30) after 63 minutes on one thread, when it was stopped.
 Its output was buffered, so no overflow figure was read, and whether the
 fence removes the overflow is not known.
+
+7 Run 10: clock tree, global route and detailed route
+=====================================================
+
+Run 10 (``runs/top_placement.rst``) went through ``make top_cts``,
+``make top_groute`` and ``make top_route`` on the early views of partition
+run R1, with the partition latency still assumed at 250 ps (SS) and 150 ps
+(FF). The routed partition measured 241.6 to 346.9 ps at SS and 141.5 to
+226.1 ps at FF from its clock pin (``clock_latency.txt`` of R1), so the
+assumption sits at the partition's earliest sinks, which are the engine
+band's port registers.
+
+The first tree stage repaired hold with setup violations allowed. It left
+setup at -29.5 ps (TNS -283.9 ps), again on ``out_ready``, now into the
+enable of ``g_out_slice[5]``'s gate::
+
+   out_ready (in)                                   1191.6
+   hold9283/Y (BUFx2_ASAP7_75t_R)          25.2     1216.8
+   input283/Y (BUFx2_ASAP7_75t_L)          21.9     1238.7
+   u_east_port/hold9284/Y (BUFx2_ASAP7_75t_R) 32.1  1270.7
+   u_east_port/_0907_/Y (OR2x2_ASAP7_75t_SL) 53.0   1323.7
+   ...g_out_slice[5].u_output_gate/u_icg/ENA        1327.9   slack -29.5
+
+The gate's clock pin now arrives at 406.9 ps against the registers' mean
+of 506 ps, 133 ps ahead instead of a whole deep subtree, but the resizer had
+put two hold buffers (57 ps) on ``out_ready`` ahead of its fanout, where
+only the flops behind the gates need the delay. With setup violations no
+longer allowed in hold repair, the second tree stage ends at -14.9 ps
+(TNS -40.8 ps) and hold +0.5 ps, and the worst ``out_ready`` path has
++147.3 ps. Its worst setup path is the core reset from
+``u_reset_ctrl/u_core_clk/stage2_q`` to ``u_east_port/skid_valid_q``, about
+950 um along the spine in one cycle. Hold repair added 2,027 buffers up to
+its limit of 3% (RSZ-0060) from 7,169 failing endpoints, and the stage's
+own pads fixed the last 80.
+
+=====================================================  =============  =============
+Item (ps)                                              SS             FF
+=====================================================  =============  =============
+Partition clock pins, min to max                       239.6 - 272.6  172.3 - 195.8
+Partition clock pins, spread of the means              2.5            2.0
+Top registers against the mean sink, without derates   -22.0 / +23.2  -17.2 / +21.8
+Insertion delay, largest                               563.8          378.1
+Domain skew, with derates                              111.3          81.2
+Domain skew, without derates                           45.2           39.0
+=====================================================  =============  =============
+
+The global route of the tree database ended with no overflow after 14 of
+its 30 extra iterations, in 9 min 23 s on four threads::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      2641172    628989   23.81%       0 /  0 /  0
+   M4      2525475    514308   20.36%       0 /  0 /  0
+   M6      5233188    226830    4.33%       0 /  0 /  0
+   Total  24768119   1850699    7.47%       0 /  0 /  0
+
+On global-route parasitics the same database reads setup -74.8 ps (TNS
+-4,461 ps) and hold -91.2 ps at FF, with 4,477 failing hold endpoints,
+against +0.5 ps on placement estimates. The worst hold path is a scan
+shift between neighbours of one tap, whose capture clock arrives 146 ps
+after the launch clock::
+
+   clkbuf_3_6_0_clk_tap_1_flop/Y (BUFx12f, fanout 18, 68.4 fF)   347.6
+   clkbuf_leaf_13_clk_tap_1_flop/Y (BUFx8, 8.3 fF)       147.9   495.4
+
+Almost all of the 147.9 ps is the wire from the level-3 buffer to that
+leaf buffer: the tree's upper nets inside a tap reach 18 leaf buffers over
+a long stretch of the spine, which the tree stage judged with the M5
+estimate, and the global route gives them far more resistance. The tree
+stage repairs long wires only on the ring clock (``repair_clock_nets``
+runs with ``clk`` taken out of the session), so nothing split these nets.
+The route stage's hold repair then cycled on a scan input at -75.2 ps for
+over 890 iterations without moving it and was stopped. The stage now skips
+hold repair and reports hold as it stands; the cure, buffers on the tap
+trees' long upper nets in the tree stage, needs a new tree and route and
+was not made in this session.

@@ -322,7 +322,11 @@ repair_timing -setup -skip_last_gasp -max_iterations 60 -verbose
 # The resizer keeps adding buffers on a few scan inputs without moving
 # their slack, until it stops at its buffer limit (RSZ-0060). It is held to
 # 3% of the cells, and whatever it leaves gets a buffer on its own pin.
-catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 3 -verbose}
+# Setup violations are not allowed: with them, the resizer put two hold
+# buffers (57 ps) on out_ready ahead of its fanout, so that the east port's
+# clock-gate enables missed setup by 29.5 ps, where only the flops behind
+# them needed the delay.
+catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3 -verbose}
 
 set hold_master BUFx2_ASAP7_75t_L
 set hold_count  0

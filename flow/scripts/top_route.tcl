@@ -39,13 +39,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Held to 1% of the cells, because the resizer can loop on a scan input
-# until its buffer limit stops the stage (RSZ-0060)
-global_route -start_incremental
-catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 1 -verbose}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
-
+# No hold repair here. Run 10's route stage found 4,477 hold endpoints on
+# global-route parasitics (worst -91.2 ps, against +0.5 ps after the tree on
+# placement estimates), and the resizer then cycled on a scan input at
+# -75.2 ps for over 890 iterations without moving it. Hold is judged on the
+# routed database with extracted parasitics instead.
 estimate_parasitics -global_routing
 write_clock_report $report_dir/6_global_clock.rpt
 
