@@ -278,8 +278,11 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/scripts/top_cts.tcl $(TOP_
 $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_LIBS) $(TOP_SDC)
 	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_groute.log flow/scripts/top_route.tcl
 
+# An empty TOP_DROUTE_END_ITER leaves the router's own pass limit
+TOP_DROUTE_END_ITER ?=
+
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_groute.odb flow/scripts/top_droute.tcl $(TOP_LIBS)
-	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_droute.tcl
+	TOP_DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(TOP_STAGE) -log $(TOP_BUILD)/logs/6_route.log flow/scripts/top_droute.tcl
 
 # Also writes final.def, final.v and final_slow.spef, final_fast.spef. Its
 # reports time the top against the routed partition's views.
@@ -398,10 +401,10 @@ SIGNOFF_OUT = build/signoff
 signoff: signoff_channel signoff_top own_checks
 
 signoff_channel: channel
-	signoff run signoff/rfe_channel.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rfe_channel
+	signoff run signoff/rfe_channel.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/rfe_channel
 
 signoff_top: top_final
-	signoff run signoff/rfe_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/rfe_top
+	signoff run signoff/rfe_top.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/rfe_top
 
 # Flat timing reads the netlists and parasitics that the two sign-off runs
 # leave in their folders, so those run first, whatever their verdict

@@ -24,7 +24,8 @@ walking one whose gaps grow by one each time, 832 shifts in all.
 A chain passes when its ``scan_out`` shows the pattern after exactly its
 traced length, with its traced polarity. The check also fails on a trace
 that does not end at its own ``scan_out``, on a chain of more than 400 flops,
-on a chain with more than one clock or edge, on a scan flop that is on no
+on a chain with more than one clock or with a falling-edge flop after a
+rising-edge one (section 1.4), on a scan flop that is on no
 chain, and at the top on a partition chain that is not wired to the port that
 the RTL gives it. It fails when it cannot run: a missing database or netlist,
 a missing tool, no ``scan_in`` port or no scan flop.
@@ -99,6 +100,43 @@ chains. On its database, with the partition views it was placed with, all
 
      207      22  direct    -                         pass, through u_channel7 scan_in[21]
    SCAN SHIFT PASS: 208 chains, 11542 scan flops, 162 s
+
+1.4 Routed partition, run R1
+----------------------------
+
+The placed databases above predate the present stitch, which puts each
+chain's falling-edge flops at its head (``runs/partition_route.rst``,
+section 2). On the databases of run R1 the check, as it stood, failed 13 of
+the 22 chains, the same way on the placed and on the routed database::
+
+    1     390  direct    clk falling, clk rising   mixed clocks: clk falling, clk rising; simulation matches 389 shifts direct
+   SCAN SHIFT FAIL: 13 problems, 234 s
+
+It counted the two edges of ``clk`` as two domains, and expected a chain's
+shift count to equal its flop count. A bit crosses the one boundary from a
+falling-edge flop to a rising-edge flop in half a cycle, so such a chain
+shifts out one cycle early, which is what the simulation showed on all 13
+(``N - 1`` shifts for ``N`` flops). Giving the flops 50 ps of clock-to-output
+delay changed nothing, so no race between tree branches was involved. The
+check now keys a chain's domain by its clock root only, fails a falling-edge
+flop that follows a rising-edge one, and expects one shift fewer for a chain
+with the boundary. The cell models also got that 50 ps delay, so that a
+deeper branch of a routed tree cannot race its neighbour. On the routed
+partition (``final.odb`` of R1)::
+
+    1     390  direct    clk rising/falling        pass
+   13     357  inverted  clk falling               pass
+   SCAN SHIFT PASS: 22 chains, 7964 scan flops, 207 s
+
+The revised check was seen to fail on a copy of the routed netlist with the
+SI pin of ``cmd_chirp_q[0]`` (chain 7) tied low::
+
+    7     142  direct    clk rising   u_engine.u_twiddle2.im_sum_q[34]$_DFF_P_ reaches no scan input; simulation matches no shift count
+   248 scan flops are on no chain, for example cmd_chirp_q[0]$_DFF_P_
+   SCAN SHIFT FAIL: 2 problems, 195 s
+
+The new rule on edge order has not been seen failing, since no stitched
+database has a falling-edge flop after a rising-edge one.
 
 2 Four-state reset simulation
 =============================

@@ -505,6 +505,10 @@ def trace_chains(design, constants):
         length   = 0
         flops    = 0
         domains  = set()
+        edges    = set()
+        seen_rising  = False
+        seen_falling = False
+        boundary     = False
         problems = []
         through  = []
         complete = False
@@ -548,7 +552,19 @@ def trace_chains(design, constants):
             cell     = design.master(target)
             clock, edge = rising_edge(cell)
             root, clock_inverted = design.clock_root(design.pins[target].get(clock))
-            domains.add(f"{root} {'rising' if edge ^ clock_inverted else 'falling'}")
+            rising = bool(edge ^ clock_inverted)
+            domains.add(root)
+            edges.add("rising" if rising else "falling")
+            # Falling-edge flops stand at the head of their chain. The one
+            # boundary from falling to rising passes a bit on in half a cycle,
+            # so such a chain shifts out one cycle early.
+            if rising:
+                seen_rising = True
+            elif seen_rising:
+                problems.append(f"falling-edge flop {design.name(target)} after a rising-edge one")
+            if rising and seen_falling and not boundary:
+                boundary = True
+            seen_falling |= not rising
             output   = cell.outputs()[0]
             polarity = stage_polarity(cell)[output]
             if polarity is None:
@@ -564,9 +580,11 @@ def trace_chains(design, constants):
             problems.append(f"{flops} flops, over the limit of {CHAIN_LIMIT}")
         if len(domains) > 1:
             problems.append("mixed clocks: " + ", ".join(sorted(domains)))
+        clock_text = ", ".join(f"{root} {'/'.join(sorted(edges, reverse=True))}" for root in sorted(domains))
         results.append({"chain": chain, "length": length, "flops": flops, "inverted": inverted,
-                        "clock": ", ".join(sorted(domains)) or "-", "problems": problems,
-                        "through": through, "complete": complete})
+                        "clock": clock_text or "-", "problems": problems,
+                        "through": through, "complete": complete,
+                        "shifts": length - int(boundary)})
 
     scan_flops = [index for index in range(len(netlist.instances)) if design.master(index).kind == "scan"]
     off_chain  = [design.name(index) for index in scan_flops if index not in on_chain]
@@ -627,7 +645,7 @@ def block_model(cell):
     lines += ["  genvar chain;",
               f"  for (chain = 0; chain < {count}; chain = chain + 1) begin : g_chain",
               "    reg [chain:0] stages;",
-              f"    always @(posedge {clock}) stages <= {{stages, scan_in[chain]}};",
+              f"    always @(posedge {clock}) stages <= #0.05 {{stages, scan_in[chain]}};",
               "    assign scan_out[chain] = stages[chain];",
               "  end",
               "endmodule", ""]
@@ -755,7 +773,7 @@ def main():
     table_path = os.path.join(work, "chains.hex")
     with open(table_path, "w") as table:
         for result in results:
-            table.write(f"{int(result['complete']):x}{result['inverted']:x}{result['length']:04x}\n")
+            table.write(f"{int(result['complete']):x}{result['inverted']:x}{result['shifts']:04x}\n")
     longest = max([CHAIN_LIMIT] + [result["length"] for result in results])
 
     # ---- Models -----------------------------------------------------------
@@ -786,6 +804,20 @@ def main():
                          os.path.join(work, "yosys.log"), dict(os.environ, TMPDIR="/tmp"))
     if status:
         fail(f"yosys could not build the cell models\n{output[-2000:]}")
+
+    # Flops update 50 ps after their clock edge. Clock buffers and gates
+    # switch in zero time here, so without that delay a flop behind a deeper
+    # branch of a routed clock tree samples its neighbour's new value in the
+    # same time step, and the chain shifts through it (seen on the routed
+    # partition: 13 chains one shift short).
+    models_path = os.path.join(work, "cell_models.v")
+    with open(models_path) as models:
+        text = models.read()
+    text, updates = re.subn(r"(always @\((?:posedge|negedge) [^)]*\)\s*\n\s*[^\s;]+ <=)", r"\1 #0.05", text)
+    if updates == 0:
+        fail("no flop update found in the cell models")
+    with open(models_path, "w") as models:
+        models.write("`timescale 1ns/1ps\n" + text)
 
     # ---- Simulation -------------------------------------------------------
 

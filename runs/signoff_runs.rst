@@ -1,0 +1,70 @@
+.. ---------------------------------------------------------------------------
+.. signoff_runs.rst  Full sign-off runs of both levels
+.. ---------------------------------------------------------------------------
+
+=========================
+Full sign-off runs
+=========================
+
+Each section is one ``signoff run`` without ``--only``, on the layout that
+it names, with both modes (``func`` and ``shift``) of the configuration.
+The verdict lines and figures are copied from the run's output; the full
+report is ``build/signoff/NAME/report.json`` of that run, which is not
+committed.
+
+1 Partition, run R1
+===================
+
+``make signoff_channel`` with the flow of b0a1815 (run R1, see
+``runs/partition_route.rst``, section 7), on eight cores, 51 minutes. The
+layout is ``build/rfe_channel/final.odb`` and ``final.gds`` with the 8
+router violations left by the detailed route. Verdict::
+
+   SIGNOFF FAIL rfe_channel (not signed off): 22 passed; failed: routing,
+   ir, slack, clocks, electrical, record; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+Passed: lock, size, structure, design, equiv, parasitics, placement,
+corners, crossings, coverage, lvs, grid, bench, exceptions, constrained,
+sdc, macros, power, gatesim, rtl, drc and mutants. The drc check ran the
+deck on 115 of the die's 572 windows (its own sampling) and found no
+violation; the LVS check traced metal and vias to the cells' pins, since
+the kit has no LVS deck, and took the SRAMs as their LEF pins.
+
+The failing items::
+
+   routing   rules/Metal_Spacing/M4: 8, each where two banks of a column abut
+   ir        drop/VDD 0.80771 % (at most 0.5), 5.65 mV at clkbuf_leaf_7_bank_channel3_clock
+             drop/VSS 0.64057 % (at most 0.5), 4.48 mV at clkbuf_leaf_4_bank_channel2_clock
+   slack     setup/func/SS -0.048145 ns, u_ct_buffer.g_group[3].g_bank[3].u_bank.u_ram/rd_out[57]
+             to u_window.input_im_q[9]; 16 of 18302 endpoints miss, by 0.2939 ns in all
+             hold/func/FF -0.001096 ns, u_engine.u_stage2.line_im[0][148] to line_im[0][30]/SI
+             setup/shift/SS -0.055302 ns, scan_in[20] to a bank write-word register's SI
+             output_setup/shift/SS -0.006808 ns, to scan_out[13]
+   clocks    slew/TT 115.62 ps (at most 60), 80 of 7970 clock pins over
+   electrical slew/SS 393 pins over 0.32 ns, worst 0.416 ns at bank write-word registers
+   record    runs/signoff.csv has no row for rfe_channel (run without --record)
+
+Main figures of the run:
+
+==============================  ====================
+Figure                          Value
+==============================  ====================
+Setup slack (worst of modes)    -55.3 ps (shift, SS)
+Setup slack, func at SS         -48.1 ps
+Hold slack (worst)              -1.1 ps at FF
+Clock latency at SS             285.7 ps
+Clock skew                      60.8 ps
+Clock slew at TT                115.6 ps
+Power (TT)                      105.9 mW, of it 91.4 mW in the SRAMs
+IR drop, static                 0.81% (5.65 mV)
+Utilization                     56.5%
+Placed cells                    46,693
+Wire length                     470,583 um, 498,003 vias
+Router violations               8
+DRC violations                  0 (115 of 572 windows)
+Bench read-out cycles           16,826
+==============================  ====================
+
+The SRAM views are typical only, so paths through the macros and the power
+and IR figures are estimates, as the run notes.
