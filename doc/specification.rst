@@ -495,7 +495,23 @@ Skew, whole domain                             80 ps (10 + 50 + 20)  100 ps
 =============================================  ====================  ===========
 
 Each partition's clock-pin-to-sink latency, minimum and maximum at SS and FF,
-is written into its budgets and used by the top tree.
+is written into its budgets and used by the top tree. The routed partition
+of run R1 (``clock_latency.txt``, each corner in a session of its own,
+extracted parasitics, derates included) measured:
+
+======  =============  =============  ========  ===================
+Corner  Minimum (ps)   Maximum (ps)   Spread    SRAM clock pins
+======  =============  =============  ========  ===================
+SS      241.6          346.9          105.3     318.1 to 342.9 ps
+FF      141.5          226.1          84.6      193.5 to 221.5 ps
+======  =============  =============  ========  ===================
+
+The top's tree (``PARTITION_LATENCY_SLOW`` and ``_FAST`` in the Makefile)
+balances its registers against the partition pin plus 250 ps at SS and
+150 ps at FF, within 8.5 ps of the measured minimum, which belongs to the
+engine band's port registers that the top exchanges data with. The maximum
+is over the 280 ps budget and the spread over its 50 ps: the bank channels'
+trees arrive late (``runs/partition_route.rst``).
 
 Each SRAM input is registered on the falling edge of ``clk`` in its wrapper,
 at the macro pins. That is about 2,500 inputs per partition (138 for each

@@ -39,6 +39,15 @@ top route 1            rfe_top      -         routing      -           -        
 top route 2            rfe_top      -         routing      -           -             -          2,589     -      -
 top cts 2              rfe_top      68658ca   clock tree   -50.2       -151.2        0.0        -         -      -
 top route 3            rfe_top      68658ca   routing      -           -             -          not read  -      -
+channel R1 place       rfe_channel  7e96e13   placement    -6.47       -20.35        +0.18      -         -      29,939
+channel R1 cts         rfe_channel  7e96e13   clock tree   -1.0        -1.0          +9.99      -         -      30,204
+channel R1 groute      rfe_channel  b0a1815   global rte   -6.47       -12.97        +10.0      0         -      -
+channel R1 route       rfe_channel  b0a1815   routing      -48.1       -293.4        -1.1       0         8      -
+channel R1 signoff     rfe_channel  b0a1815   sign-off     -55.3       -             -1.1       -         8      -
+top place 10           rfe_top      7e96e13   placement    -4.0        -4.0          +10.1      -         -      445,984
+top cts 3              rfe_top      7e96e13   clock tree   -29.5       -283.9        +0.5       -         -      -
+top cts 4              rfe_top      bc26ea2   clock tree   -14.9       -40.8         +0.5       -         -      -
+top groute 4           rfe_top      bc26ea2   global rte   -74.8       -4,461.1      -91.2      0         -      -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  =====  ===========
 
 The records are partition_placement.rst, partition_route.rst,
@@ -51,4 +60,9 @@ and global routes are recorded in top_route.rst. They start from top run 6
 with the partition's placed views, whose clock latency is taken as 250 ps at
 SS and 150 ps at FF. Top routes 1 and 2 are global routes of two and three
 congestion iterations with congestion allowed, before and after the lane
-FIFO read multiplexers were moved.
+FIFO read multiplexers were moved. The rows from channel R1 on are from this
+flow's split stages: route is the flow's own extraction after detailed
+routing (OpenRCX), and signoff is the worst of both modes in the sign-off
+run (runs/signoff_runs.rst); DRC there is the router's count. Top cts 3
+allowed setup violations in hold repair, cts 4 did not; top groute 4 is the
+global route of cts 4, timed on its parasitics without hold repair.
