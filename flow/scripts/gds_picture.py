@@ -29,6 +29,8 @@ view = pya.LayoutView()
 view.set_config("background-color", "#101018")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 index = view.load_layout(gds_file, False)
 view.max_hier()
 
@@ -41,7 +43,7 @@ for name in names:
     props.fill_color = COLOURS[name]
     props.frame_color = COLOURS[name]
     props.dither_pattern = 0
-    props.transparent = True
+    props.transparent = False
     props.name = name
     view.insert_layer(view.end_layers(), props)
 

@@ -89,19 +89,35 @@ NumPy, and the ASAP7 platform of the flow.
     make -j4 ci               # the test command
 
 Each stage saves its database under `build/` and is rebuilt when the content
-of its sources changes. `build/` is not committed.
+of its sources changes (the partition's stages) or when its inputs are newer
+(the top's). `build/` is not committed. Routing is two stages at each level,
+global (`7_groute.odb`, `6_groute.odb`) and detailed (`7_route.odb`,
+`6_route.odb`). The top is placed, clocked and routed against the partition's
+early views (`build/rfe_channel/early_views`, from its placed database);
+its final stage, its GDS and sign-off read the routed partition's views.
+`make top_route TOP_DROUTE_END_ITER=1` stops the top's detailed route after
+its first pass, as in run 10. `make routed_pictures` draws the routed
+layouts from their GDS.
 
 ## Test
 
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
 with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
-32a1546, in 18 min 28 s on c8c9a8c and in 20 min 52 s on 7bc7cca. It runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
-four-state reset simulation (`make xprop`), the partition flow through
-global placement with `signoff run --early` on the placed database and the
-floorplan rules of `flow/scripts/check_floorplan.tcl`, and `signoff run
---early` on the top's synthesized netlist, timed against views of the placed
-partition.
+32a1546, in 18 min 28 s on c8c9a8c, in 20 min 52 s on 7bc7cca and in
+26 min 43 s on bc26ea2 (beside a twelve-thread route on the same machine).
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels, the four-state reset simulation (`make xprop`), the partition flow
+through global placement with `signoff run --early` on the placed database
+and the floorplan rules of `flow/scripts/check_floorplan.tcl`, and `signoff
+run --early` on the top's synthesized netlist, timed against views of the
+placed partition.
+
+## RTL freeze
+
+The RTL (`rtl/`) and the SRAM models (`macros/`) are frozen at 9e8a57e, the
+east port's nine output clock gates, which the top's clock tree run called
+for (runs/top_route.rst, section 7). A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
 
 ## Open items
 
