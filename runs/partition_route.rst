@@ -289,3 +289,21 @@ clear it, since both shapes are fixed. The cure is a gap of a few M4 tracks
 between the stacked banks in the floorplan, which needs a new run from the
 floorplan and was not made in this session. The wire length is 470,583 um
 with 498,003 vias.
+
+8 A repair on the routed database (stopped)
+===========================================
+
+A stage ``channel_eco.tcl`` was written to repair the failures of sign-off
+R1 on the routed database: extraction, then ``repair_design``,
+``repair_timing -setup`` and ``-hold`` inside an incremental global route,
+legalization with every untouched cell locked, the wires of every net with a
+changed pin removed, and a detailed route. Its first run stopped at the
+first timing repair (RSZ-0089, no wire resistance set). In the second,
+``repair_design`` inserted 201 buffers on 188 nets and resized 18 cells,
+the setup repair worked on 9 endpoints and the hold repair inserted 5
+buffers, and 469 nets lost their wires. The detailed route that followed
+reported 687,963 violations at 30% of its first pass and held 23 GB, and
+was stopped. The count points at something other than 469 rerouted nets,
+for example the router treating the kept wiring as new, but the cause was
+not found in this session. The stage was taken out of the flow, so
+``final.odb`` is R1's routed database as it stands.

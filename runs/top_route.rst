@@ -272,3 +272,28 @@ over 890 iterations without moving it and was stopped. The stage now skips
 hold repair and reports hold as it stands; the cure, buffers on the tap
 trees' long upper nets in the tree stage, needs a new tree and route and
 was not made in this session.
+
+8 Run 10: detailed route, first pass only
+=========================================
+
+The first detailed route of run 10, on six threads, had not finished its
+first pass after 60 minutes (70% of it, 20,232 violations so far), which
+left no time for the passes after it in this session. It was stopped, and
+the route stage was run again on twelve threads with
+``TOP_DROUTE_END_ITER=1``, so that it ends after its first pass with a
+complete but unclean layout. That pass took 44 min (peak 13.1 GB) and left
+30,537 violations::
+
+   Viol/Layer     M2     V2     M3     V3     M4     V4     M5    M6
+   Short        3488    145    911     24   1051     30    106   123
+   eolKeepOut   8226      0   1512      0   2154      0    120     9
+   Recheck      2320      0   1913      0    890      0    226    75
+   EOL          1802      0    443      0    346      0     23     1
+   Metal Spc     813      0   1404      0    795      0     83    36
+
+The wire length is 1,070,157 um. As in the partition, most violations sit on
+M2 at cell pins, where the partition's first pass had 13,682 and its later
+passes cleared them (``runs/partition_route.rst``, section 7). The top's
+later passes have not been run. In the partition the second pass took
+longer than the first (22.1 against 17.7 min), so they need a session of
+their own.

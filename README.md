@@ -13,50 +13,63 @@ per range bin as 256-bit words. The block has 144 SRAM macros.
 
 ![rfe_top placed](runs/rfe_top_placed.png)
 
+![rfe_channel routed](runs/rfe_channel_routed.png)
+
 The pictures show `rfe_channel` after placement (run P5 of
 runs/partition_route.rst), with sixteen corner-turn banks in two rows of
 eight paired face to face around 14 um channels, each channel a placement
 region of its bank group, the FFT engine band along the south edge where
 the pins are and the two register files at its corners, and `rfe_top` (run 8 of
 runs/top_placement.rst), with the eight partitions around the spine of top
-logic.
+logic. The third shows the routed partition of run R1, drawn from its GDS by
+`make routed_pictures` with M2 to M5 only: the M5 straps and the M5 routes
+down the four bank channels in red, M4 in the band in orange; the SRAMs have
+no layout in the kit and show dark.
 
-**Status: not signed off.** The RTL, testbench, reference model and
-constraints are complete. Both levels are placed and have their clock
-trees, and the partition's global route has no overflow. Neither level has
-been routed in detail yet, so no GDS, hand-off views, full sign-off run or
-flat timing exists, and RTL freeze has not been declared. Each figure names
-the run or record that made it, and the records name their commits.
+**Status: not signed off.** The RTL is frozen (see below), and the
+testbench, reference model and constraints are complete. The partition is
+routed (run R1: 8 router violations where stacked banks abut), has its GDS
+and hand-off views, and its first full sign-off run failed on slack,
+electrical, clocks, IR, routing and the run record (runs/signoff_runs.rst,
+signoff/pending). The top is placed, clocked and globally routed without
+overflow (run 10); its detailed route was bounded to its first passes, so
+its layout is not clean, and it has no full sign-off run and no flat timing
+yet (see Open items). Each figure names the run or record that made it, and
+the records name their commits.
 
 ## Targets and measured results
 
 The table gives each target of the requirements with its present figure and
-the run that measured it.
+the run that measured it. Partition run R1 and top run 10 are this flow's
+latest runs; "sign-off R1" is the full `signoff run` of the partition.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | `signoff --only bench`, test=workload |
-| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | `signoff --only bench`, CI on 7bc7cca |
-| Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | runs/coverage.rst |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | runs/coverage.rst |
-| Setup at SS, 5% OCV, partition | 0 ps | -1.9 ps after the clock tree and global route, estimated parasitics | runs/partition_route.rst |
-| Setup at SS, 5% OCV, top | 0 ps | 0.0 ps after placement (run 9); -50.2 ps after the clock tree (`out_ready` to the east port's clock gate) | runs/top_placement.rst, runs/top_route.rst |
-| Hold at SS and FF | 0 ps | partition +9.96 ps, top 0.0 ps, after the clock tree, estimated parasitics | runs/partition_route.rst, runs/top_route.rst |
-| Insertion delay, both levels | 595 ps | not measured flat; top tree estimate 562.3 ps at SS with derates, on an assumed partition latency of 250 ps | runs/top_route.rst |
-| Skew, whole domain | 100 ps | not measured flat; top estimate 112.3 ps with derates, 45.5 ps without; partition alone 109.6 ps at SS | runs/top_route.rst, runs/partition_route.rst |
-| Partition clock pin to sink latency | plan 280 ps, spread 50 ps | SS 247.2 to 356.8 ps, FF 143.4 to 224.5 ps, placement parasitics | runs/partition_route.rst |
-| Hold buffers | under 10% of cell area | partition 1.66%, top 1.66%, after the clock tree | `make hold_buffer_share` |
-| SLVT share | at most 28% of cells | 9.6% of the design (partition 8.3%, top 20.6%) | `make slvt_share` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | top placement estimate 1.07% VDD, 0.98% VSS, partitions' current left out; partition not measured | runs/top_placement.rst, run 9 |
-| Partition cells | estimate 29,000 | 42,571 at synthesis | runs/first_synthesis.rst |
-| Top cells | estimate 17,000 | 37,500 at synthesis, 41,250 placed (taps aside) | runs/top_placement.rst, run 6 |
-| Partition starting utilization | 54% | 54.0% (248.94 x 216 um) | flow/scripts/check_floorplan.tcl |
+| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | sign-off R1 (bench, test=workload); top `--only bench` on 9e8a57e |
+| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | sign-off R1; CI on bc26ea2 |
+| Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | top `--only coverage` on 9e8a57e; sign-off R1 |
+| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | top `--only mutants` on 9e8a57e; sign-off R1; runs/mutants.rst |
+| Setup at SS, 5% OCV, partition | 0 ps | -48.1 ps in func (16 endpoints, corner-turn read), -55.3 ps in shift (one scan input) | sign-off R1 |
+| Setup at SS, 5% OCV, top | 0 ps | -14.9 ps after the clock tree, -74.8 ps on global-route parasitics; not yet judged on the routed layout | runs/top_route.rst, section 7 |
+| Hold at SS and FF | 0 ps | partition -1.1 ps at FF (one scan shift); top -91.2 ps at FF on global-route parasitics, 4,477 endpoints | sign-off R1; runs/top_route.rst, section 7 |
+| SRAM hold at FF without hold buffers (DR-5) | every SRAM input | 2,398 pins, worst +454.5 ps, no hold cell in any driver walk | `make sram_hold` on the netlist and FF parasitics of sign-off R1 |
+| Insertion delay, both levels | 595 ps | not measured flat; top tree estimate 563.8 ps at SS with derates, on a partition latency of 250 ps; partition alone up to 346.9 ps | runs/top_route.rst, section 7; `clock_latency.txt` of R1 |
+| Skew, whole domain | 100 ps | not measured flat; top estimate 111.3 ps with derates, 45.2 ps without; partition alone 60.8 ps (sign-off's figure), 105.3 ps between earliest and latest sink with derates | runs/top_route.rst; sign-off R1; `clock_latency.txt` of R1 |
+| Partition clock pin to sink latency | plan 280 ps, spread 50 ps | SS 241.6 to 346.9 ps, FF 141.5 to 226.1 ps, routed and extracted | `clock_latency.txt` of R1, doc/specification.rst section 9 |
+| Hold buffers | under 10% of cell area | partition 2.04% (routed), top 4.33% (global route) | `make hold_buffer_share` |
+| SLVT share | at most 28% of cells | 9.7% of the design (partition 8.5%, top 19.4%) | `make slvt_share` |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.81% VDD, 0.64% VSS (over its share); top placement estimate 1.05% VDD, 0.96% VSS without the partitions' current | sign-off R1; runs/top_placement.rst, run 10 |
+| Partition cells | estimate 29,000 | 42,553 at synthesis, 46,693 placed | sign-off R1 |
+| Top cells | estimate 17,000 | 37,523 at synthesis, 48,711 after the tree (taps aside) | top synthesis log, run 10; `make slvt_share` |
+| Partition starting utilization | 54% | 54.0% (248.94 x 216 um); 56.5% routed | flow/scripts/check_floorplan.tcl; sign-off R1 |
 | Top outline and channels | about 2:1, channels at most 12 um | 1,051.9 x 500.6 um (2.1:1), channels 9.6 to 10.0 um | top floorplan log |
-| Routing layers | top M1 to M7, partition M1 to M5 | as set in the stages | flow/scripts/check_floorplan.tcl |
+| Routing layers | top M1 to M7, partition M1 to M5 | partition wire on M2 to M5 only; top signals on M2 to M7 | sign-off R1 wire lengths; flow/scripts/top_route.tcl |
+| Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 30,537 after the first pass | sign-off R1; runs/top_route.rst, section 8 |
 | Scan chains | at most 400 flops | top 11,542 flops on 32 chains, at most 374; partition 7,964 on 22 chains, at most 391 | runs/top_placement.rst, runs/partition_route.rst |
-| Scan shift, every chain | all pass | 22 partition chains and 208 top chains pass on placed databases | runs/own_checks.rst |
-| Four-state reset | no control output unknown | passes at both levels | `make xprop`, runs/own_checks.rst |
-| Clock-domain crossings | every crossing listed | passes at both levels on placed databases | `signoff --only crossings` |
+| Scan shift, every chain | all pass | 22 partition chains on the routed R1; 208 top chains on placed run 6 | runs/own_checks.rst |
+| Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on bc26ea2 |
+| Clock-domain crossings | every crossing listed | partition passes routed (sign-off R1); top passes on its placed database | sign-off R1; `signoff --only crossings` |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (R1); top not run in full | runs/signoff_runs.rst |
 
 ## Layout of the repository
 
@@ -121,22 +134,37 @@ a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Detailed routing of the partition has not converged: the first pass left
-  15,464 violations (mostly M2 end-of-line and shorts) and the second pass
-  11,694 at its half, after about an hour (runs/partition_route.rst).
-- The partition's clock spread is 109.6 ps at SS against the plan's 50 ps,
-  and its latency reaches 356.8 ps against 280 ps.
-- The top has no global route without overflow: the route of run 9, with
-  each lane FIFO fenced whole, was stopped after 63 minutes in its extra
-  iterations (runs/top_route.rst), and the top has no detailed route.
-- The east interface misses setup by 50.2 ps after the top's clock tree:
-  `out_ready` reaches the enable of the clock gate of the 274-bit output
-  register, whose clock pin sits ahead of its registers by the depth of the
-  gated tree.
-- The top's timing uses the partition's placed views with an ideal clock,
-  shifted by an assumed latency (250 ps at SS, 150 ps at FF), until the
-  routed partition gives its own.
-- No full sign-off run exists at either level, so signoff/pending lists only
-  the project's own checks that cannot pass yet.
-- The nine testbench runs take about 38 s on a quiet machine and 42 s at a
-  load of ten, against the sign-off tool's aim of 40 s.
+- Top: its detailed route ran only its first passes (`TOP_DROUTE_END_ITER`),
+  leaving 30,537 violations after the first (runs/top_route.rst, section 8).
+  The full sign-off run of the top, its flat timing over both levels
+  (`make flat_timing`, which reads both sign-off runs' netlists and
+  parasitics) and the scan shift check on its routed netlist have not been
+  run, and signoff/pending lists them.
+- Top clock tree: on global-route parasitics hold fails by up to 91.2 ps at
+  4,477 endpoints. The tap trees' upper nets reach their leaf buffers over
+  long stretches of the spine (147.9 ps on one such wire at FF), which the
+  tree stage judged with the M5 estimate and did not repair; the tree stage
+  needs long-wire repair on `clk` and a new route.
+- Partition timing (sign-off R1): the corner-turn read misses setup by
+  48.1 ps at SS (16 endpoints), one scan input by 55.3 ps in shift mode;
+  393 data pins exceed the 320 ps slew at SS and 80 clock pins the 60 ps
+  clock slew at TT. A scripted repair on the routed database with incremental
+  routing was tried and stopped: its detailed route reported 687,963
+  violations at 30% of its first pass, so the stage was taken out of the flow
+  until the cause is known.
+- Partition IR drop is 0.81% VDD and 0.64% VSS against its 0.5% share, worst
+  at clock buffers in the bank channels.
+- Partition routing: 8 M4 spacing violations where two banks of a column
+  abut; the floorplan needs a gap of a few M4 tracks there.
+- The partition's clock spread is 105.3 ps at SS against the plan's 50 ps,
+  and its latency reaches 346.9 ps against 280 ps: the bank channels' trees
+  arrive late.
+- The top's tree balances against an assumed partition latency of 250 ps at
+  SS and 150 ps at FF, which lies within 8.5 ps of the routed partition's
+  earliest sinks; the spread above is not accounted for at the top.
+- The top's build stages follow file dates, not content, unlike the
+  partition's.
+- The sign-off record (`runs/signoff.csv`) has no rows yet; `make signoff`
+  now passes `--record`.
+- The nine testbench runs take about 40 s (40.3 s in sign-off R1), at the
+  sign-off tool's aim of 40 s.
