@@ -293,7 +293,7 @@ with 498,003 vias.
 8 A repair on the routed database (stopped)
 ===========================================
 
-A stage ``channel_eco.tcl`` was written to repair the failures of sign-off
+A stage, ``flow/scripts/channel_eco.tcl``, was written to repair the failures of sign-off
 R1 on the routed database: extraction, then ``repair_design``,
 ``repair_timing -setup`` and ``-hold`` inside an incremental global route,
 legalization with every untouched cell locked, the wires of every net with a
