@@ -20,6 +20,19 @@ set_propagated_clock [all_clocks]
 # Hand-off files
 # ===========================================================================
 
+# An instance that shares its name with a net (the tree stage names a tap
+# buffer and its output net alike) makes a SPEF reader take the net's
+# internal nodes (NAME:1) for pins of the instance, which it cannot find:
+# the flat estimate of run 10 left 62 nets without parasitics so. Such
+# instances get a suffix.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    puts "Renamed [$inst getName] to [$inst getName]_buffer"
+    $inst rename [$inst getName]_buffer
+  }
+}
+
 # Extraction drops the router's patches, so the database and the DEF are
 # written first.
 write_db      $build_dir/final.odb
