@@ -280,9 +280,10 @@ The first detailed route of run 10, on six threads, had not finished its
 first pass after 60 minutes (70% of it, 20,232 violations so far), which
 left no time for the passes after it in this session. It was stopped, and
 the route stage was run again on twelve threads with
-``TOP_DROUTE_END_ITER=1``, so that it ends after its first pass with a
-complete but unclean layout. That pass took 44 min (peak 13.1 GB) and left
-30,537 violations::
+``TOP_DROUTE_END_ITER=1``, meant to end it after its first pass with a
+complete but unclean layout; the router counts passes from 0 and went on to
+a second one. The first pass took 44 min (peak 13.1 GB) and left 30,537
+violations::
 
    Viol/Layer     M2     V2     M3     V3     M4     V4     M5    M6
    Short        3488    145    911     24   1051     30    106   123
@@ -293,7 +294,8 @@ complete but unclean layout. That pass took 44 min (peak 13.1 GB) and left
 
 The wire length is 1,070,157 um. As in the partition, most violations sit on
 M2 at cell pins, where the partition's first pass had 13,682 and its later
-passes cleared them (``runs/partition_route.rst``, section 7). The top's
-later passes have not been run. In the partition the second pass took
-longer than the first (22.1 against 17.7 min), so they need a session of
-their own.
+passes cleared them (``runs/partition_route.rst``, section 7). The second
+pass was at 60% after 33 minutes, with 17,925 violations so far, when this
+record was written. The passes after it have not been run; in the partition
+the second pass took longer than the first (22.1 against 17.7 min), so they
+need a session of their own.

@@ -14,10 +14,10 @@ read_db $build_dir/6_groute.odb
 # layers from set_routing_layers
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# TOP_DROUTE_END_ITER, when set, stops the router after that many passes,
-# so that a first pass gives a complete (if not clean) layout in bounded
-# time. Run 10's route on six threads had not finished its first pass after
-# 60 minutes.
+# TOP_DROUTE_END_ITER, when set, ends the route after the pass of that
+# number, counting from 0 (with 1 the router ran passes 0 and 1), so that a
+# complete if unclean layout comes in bounded time. Run 10's route on six
+# threads had not finished its first pass after 60 minutes.
 set route_args {}
 if {[info exists ::env(TOP_DROUTE_END_ITER)] && $::env(TOP_DROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(TOP_DROUTE_END_ITER)

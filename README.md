@@ -32,9 +32,10 @@ routed (run R1: 8 router violations where stacked banks abut), has its GDS
 and hand-off views, and its first full sign-off run failed on slack,
 electrical, clocks, IR, routing and the run record (runs/signoff_runs.rst,
 signoff/pending). The top is placed, clocked and globally routed without
-overflow (run 10); its detailed route was bounded to its first passes, so
-its layout is not clean, and it has no full sign-off run and no flat timing
-yet (see Open items). Each figure names the run or record that made it, and
+overflow (run 10). Its detailed route is bounded to its first two passes:
+the first left 30,537 violations, and the second had not finished when this
+was written, so the top has no final database, GDS, full sign-off run or
+flat timing yet (see Open items). Each figure names the run or record that made it, and
 the records name their commits.
 
 ## Targets and measured results
@@ -108,8 +109,8 @@ global (`7_groute.odb`, `6_groute.odb`) and detailed (`7_route.odb`,
 `6_route.odb`). The top is placed, clocked and routed against the partition's
 early views (`build/rfe_channel/early_views`, from its placed database);
 its final stage, its GDS and sign-off read the routed partition's views.
-`make top_route TOP_DROUTE_END_ITER=1` stops the top's detailed route after
-its first pass, as in run 10. `make routed_pictures` draws the routed
+`make top_route TOP_DROUTE_END_ITER=1` ends the top's detailed route after
+its second pass (passes count from 0), as in run 10. `make routed_pictures` draws the routed
 layouts from their GDS.
 
 ## Test
@@ -134,8 +135,9 @@ a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Top: its detailed route ran only its first passes (`TOP_DROUTE_END_ITER`),
-  leaving 30,537 violations after the first (runs/top_route.rst, section 8).
+- Top: its detailed route is bounded to two passes (`TOP_DROUTE_END_ITER`);
+  the first left 30,537 violations (runs/top_route.rst, section 8) and the
+  second was still running when this was written.
   The full sign-off run of the top, its flat timing over both levels
   (`make flat_timing`, which reads both sign-off runs' netlists and
   parasitics) and the scan shift check on its routed netlist have not been
