@@ -112,7 +112,7 @@ deskew's release, and is the next RTL fix. The setup TNS grew from -19.8 to
 -42.8 ns between the runs; its cause was not analysed.
 
 Run 6: constraints for the scan ports, credit register, full stage
-=================================================================
+==================================================================
 
 Three changes went into run 6. The top's functional SDC now states the
 same exception as the partition's for the scan data ports: their setup is
