@@ -2,9 +2,9 @@
 .. floorplan_rules.rst  The floorplan rule script on a bad input
 .. ---------------------------------------------------------------------------
 
-=======================================
+========================================
 Run record: floorplan rules on bad input
-=======================================
+========================================
 
 ``flow/scripts/check_floorplan.tcl`` holds a placed database and the flow's
 settings to the floorplan and scan targets. It was run on the partition's

@@ -147,16 +147,16 @@ The first line's worst path is the FIFO's own credit register, fed by the
 east port's pop, which resizing fixed. The results after the stage, at SS
 with 5% OCV, 30 ps uncertainty and ideal clocks, are below.
 
-======================================  ===============  ===============
-Item                                    Run 5            Run 6
-======================================  ===============  ===============
+======================================  ================  ===============
+Item                                    Run 5             Run 6
+======================================  ================  ===============
 WNS / TNS at SS (ps)                    -486.5 / -42,846  0.0 / 0.0
-Worst setup slack (ps)                  -486.5           +1.2
-Worst hold at SS and FF (ps)            +7.06            +10.0
-``out_`` outputs, worst setup (ps)      not recorded     +123.9
-``out_ready`` setup (ps)                not recorded     +195.2
-Cells placed (taps and macros aside)    about 39,800     41,250
-======================================  ===============  ===============
+Worst setup slack (ps)                  -486.5            +1.2
+Worst hold at SS and FF (ps)            +7.06             +10.0
+``out_`` outputs, worst setup (ps)      not recorded      +123.9
+``out_ready`` setup (ps)                not recorded      +195.2
+Cells placed (taps and macros aside)    about 39,800      41,250
+======================================  ================  ===============
 
 The magnitude gather's stages had +468.3 ps (spine to center), +177.2 ps
 (center to pair sum), +224.2 ps (pair to quad) and +352.0 ps (quad to channel
