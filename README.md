@@ -35,8 +35,8 @@ signoff/pending). The top is placed, clocked and globally routed without
 overflow (run 10). Its detailed route is bounded to its first two passes:
 the first left 30,537 violations, and the second had not finished when this
 was written, so the top has no final database, GDS, full sign-off run or
-flat timing yet (see Open items). Each figure names the run or record that made it, and
-the records name their commits.
+flat timing yet (see Open items). Each figure names the run or record that
+made it, and the records name their commits.
 
 ## Targets and measured results
 
