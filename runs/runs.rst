@@ -49,6 +49,7 @@ top cts 3              rfe_top      7e96e13   clock tree   -29.5       -283.9   
 top cts 4              rfe_top      bc26ea2   clock tree   -14.9       -40.8         +0.5       -         -       -
 top groute 4           rfe_top      bc26ea2   global rte   -74.8       -4,461.1      -91.2      0         -       -
 top route 4 (pass 0)   rfe_top      c041461   routing      -           -             -          -         30,537  -
+top route 4 (pass 1)   rfe_top      c041461   routing      -           -             -          -         8,229   -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  ======  ===========
 
 The records are partition_placement.rst, partition_route.rst,

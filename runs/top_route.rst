@@ -295,7 +295,15 @@ violations::
 The wire length is 1,070,157 um. As in the partition, most violations sit on
 M2 at cell pins, where the partition's first pass had 13,682 and its later
 passes cleared them (``runs/partition_route.rst``, section 7). The second
-pass was at 60% after 33 minutes, with 17,925 violations so far, when this
-record was written. The passes after it have not been run; in the partition
-the second pass took longer than the first (22.1 against 17.7 min), so they
-need a session of their own.
+pass took 58 min and left 8,229 violations (M2 eolKeepOut 2,406, shorts 686
+on M2, 302 on M3 and 272 on M4), with 1,068,460 um of wire. The stage then
+stopped in the filler step::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+   Error: top_droute.tcl, 29 DPL-0050
+
+It offered LVT fillers only, and the top has RVT cells. The routed database
+was not written before the filler step, so the route was lost. The stage now
+writes ``6_route_nofill.odb`` before the filler and offers fillers of all
+three flavors, as the partition's final stage does. A new route of the same
+two passes takes about 1 h 45 min on twelve threads.

@@ -24,9 +24,16 @@ if {[info exists ::env(TOP_DROUTE_END_ITER)] && $::env(TOP_DROUTE_END_ITER) ne "
 }
 detailed_route -output_drc $report_dir/6_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_args
 
+# The routed database is kept before filler, so that a failed filler step
+# does not cost the route
+write_db $build_dir/6_route_nofill.odb
+
 # ---- Filler ---------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of all three Vt flavors, as in the partition: with LVT fillers
+# alone, run 10 stopped here with DPL-0050 (no fillers for RVTN) after its
+# two route passes, and the route was lost.
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 
 write_db $build_dir/6_route.odb

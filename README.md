@@ -32,10 +32,11 @@ routed (run R1: 8 router violations where stacked banks abut), has its GDS
 and hand-off views, and its first full sign-off run failed on slack,
 electrical, clocks, IR, routing and the run record (runs/signoff_runs.rst,
 signoff/pending). The top is placed, clocked and globally routed without
-overflow (run 10). Its detailed route is bounded to its first two passes:
-the first left 30,537 violations, and the second had not finished when this
-was written, so the top has no final database, GDS, full sign-off run or
-flat timing yet (see Open items). Each figure names the run or record that
+overflow (run 10). Its detailed route, bounded to two passes, went from
+30,537 to 8,229 violations and was then lost when the stage stopped in its
+filler step (LVT fillers only); the stage is fixed, so the top has no routed
+database, final database, GDS, full sign-off run or flat timing yet (see
+Open items). Each figure names the run or record that
 made it, and the records name their commits.
 
 ## Targets and measured results
@@ -135,9 +136,10 @@ a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Top: its detailed route is bounded to two passes (`TOP_DROUTE_END_ITER`);
-  the first left 30,537 violations (runs/top_route.rst, section 8) and the
-  second was still running when this was written.
+- Top: its detailed route, bounded to two passes (`TOP_DROUTE_END_ITER`),
+  left 30,537 and then 8,229 violations, and was lost when the stage stopped
+  in its filler step (runs/top_route.rst, section 8); `make top_route` must
+  run again (about 1 h 45 min on twelve threads).
   The full sign-off run of the top, its flat timing over both levels
   (`make flat_timing`, which reads both sign-off runs' netlists and
   parasitics) and the scan shift check on its routed netlist have not been
