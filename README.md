@@ -118,8 +118,9 @@ layouts from their GDS.
 
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
 with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
-32a1546, in 18 min 28 s on c8c9a8c, in 20 min 52 s on 7bc7cca and in
-26 min 43 s on bc26ea2 (beside a twelve-thread route on the same machine).
+32a1546, in 18 min 28 s on c8c9a8c, in 20 min 52 s on 7bc7cca, in
+26 min 43 s on bc26ea2 and in 27 min 48 s on b368fdd (the last two beside a
+twelve-thread route on the same machine).
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the four-state reset simulation (`make xprop`), the partition flow
 through global placement with `signoff run --early` on the placed database
