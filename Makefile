@@ -288,6 +288,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_groute.odb flow/scripts/top_droute.tcl 
 # reports time the top against the routed partition's views.
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_route.odb flow/scripts/top_final.tcl $(TOP_LIBS) flow/scripts/top_clock.tcl $(TOP_VIEWS) $(TOP_SDC)
 	BUILD_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) CHANNEL_VIEWS=$(abspath $(CHANNEL_VIEWS)) \
+	  PARTITION_LATENCY_SLOW=$(PARTITION_LATENCY_SLOW) PARTITION_LATENCY_FAST=$(PARTITION_LATENCY_FAST) \
 	  openroad -exit -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/logs/7_final.log flow/scripts/top_final.tcl
 
 $(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)
@@ -295,10 +296,11 @@ $(TOP_LYT): $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_VIEWS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_CELL_LEFS) $(CHANNEL_VIEWS)/rfe_channel.lef --reference-dir $(TOP_BUILD)
 
-# Until the partition has a GDS of its own, rfe_channel stays an empty cell
-# in the merge.
+# The SRAMs have no layout in the kit and stay empty cells inside the
+# partition's GDS. Until the partition has a GDS of its own, rfe_channel
+# stays empty too.
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_LYT) $(PARTITION_GDS)
-	GDS_ALLOW_EMPTY=$(if $(PARTITION_GDS),,rfe_channel) klayout -zz -rd design_name=rfe_top \
+	GDS_ALLOW_EMPTY='$(if $(PARTITION_GDS),fake.*,rfe_channel|fake.*)' klayout -zz -rd design_name=rfe_top \
 	  -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS) $(PARTITION_GDS)" \
 	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(TOP_LYT) -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/7_gds.log 2>&1 || (tail $(TOP_BUILD)/logs/7_gds.log; exit 1)
