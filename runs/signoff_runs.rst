@@ -68,3 +68,23 @@ Bench read-out cycles           16,826
 
 The SRAM views are typical only, so paths through the macros and the power
 and IR figures are estimates, as the run notes.
+
+2 Partition, run R1 again, recorded
+===================================
+
+The same layout was judged again with ``--record`` (``signoff run
+signoff/rfe_channel.toml -j 3 --record``), on three cores beside the top's
+detailed route, in 1 h 53 min. Every figure above came out the same, and the
+open items matched their pending rows, so the run ended::
+
+   SIGNOFF FAIL rfe_channel (not signed off): 22 passed; failed: record;
+   open: routing, ir, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, goals, faults
+
+The record check wrote the run's 14 figures to ``runs/signoff.csv`` and
+failed only because the pending list still held a row for the missing
+record::
+
+   fail pending/*: nothing fails under the pending row rfe_channel:record: remove the row
+
+That row was removed.
