@@ -138,6 +138,19 @@ SI pin of ``cmd_chirp_q[0]`` (chain 7) tied low::
 The new rule on edge order has not been seen failing, since no stitched
 database has a falling-edge flop after a rising-edge one.
 
+1.5 Routed top, run 10
+----------------------
+
+``make scan_shift_top SCAN_TOP_DB=build/rfe_top/final.odb`` on the routed
+top of run 10 (``runs/top_route.rst``, section 9), with the routed
+partition's slow view standing in for the eight partitions. All 208 chains
+pass: the top's 32 (25 on ``clk``, three on each lane clock, one on
+``ring_clk``) and the 176 partition chains through their port map::
+
+    0     370  direct    clk rising                pass
+  207      22  direct    -                         pass, through u_channel7 scan_in[21]
+   SCAN SHIFT PASS: 208 chains, 11542 scan flops, 285 s
+
 2 Four-state reset simulation
 =============================
 

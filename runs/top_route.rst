@@ -307,3 +307,59 @@ was not written before the filler step, so the route was lost. The stage now
 writes ``6_route_nofill.odb`` before the filler and offers fillers of all
 three flavors, as the partition's final stage does. A new route of the same
 two passes takes about 1 h 45 min on twelve threads.
+
+9 Run 10: detailed route, final database and GDS
+================================================
+
+``make top_route TOP_DROUTE_END_ITER=1`` ran again on twelve threads with
+the filler step fixed. The router repeated its earlier passes exactly
+(30,537 violations after pass 0 in 46 min, 8,229 after pass 1 in 61 min,
+peak 13.8 GB), wrote ``6_route_nofill.odb`` and then placed fillers of all
+three flavors. ``make top_final`` then wrote ``final.odb``, the DEF, the
+netlist and the SPEF (OpenRCX, one set of rules for both corners) in 3 min
+on eight threads, and merged ``final.gds`` with the routed partition's GDS
+in 4 min. A trial of the same stage on the global-route database had shown
+two faults first, both fixed in fef57be: the final stage lacked the partition
+latency that ``top_clock.tcl`` reads, and the merge failed on the three SRAM
+cells inside the partition's GDS, which have no layout in the kit.
+
+The violations left after pass 1, by layer::
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl        0      0      0      0    232      0    109      0
+   EOL              0    591      0    188      0    174      0     17
+   Metal Spacing   18    201      0    723      0    168      0     14
+   Short            0    686     37    302      2    272      3     18
+   eolKeepOut       0   2406      0    639      0    852      0     84
+
+The final stage times the top against the routed partition's views on the
+extracted parasitics. Setup is -169.2 ps (TNS -6,042 ps) and hold
+-84.1 ps at FF. The worst setup path is the window table's read, launched
+late and captured early::
+
+   u_sequencer/win_addr[5]/CLK                        588.6
+   fanout2189/Y (BUFx2, fanout 24)           117.4    865.3
+   u_window_table/_08530_/Y (NAND2x2, 24)    259.9   1125.3
+   u_window_table/_09140_/Y (NAND2x1)        208.2   1488.7
+   u_window_table/seq_coef[7]/D                      1695.9   slack -169.2
+
+The clock report of the stage gives, on the same parasitics:
+
+=====================================================  =============  =============
+Item (ps)                                              SS             FF
+=====================================================  =============  =============
+Partition clock pins, min to max                       245.2 - 313.8  191.9 - 252.0
+Partition clock pins, spread of the means              32.3           32.0
+Top registers against the mean sink, without derates   -45.3 / +109.9 -33.4 / +98.9
+Insertion delay, largest                               681.8          499.4
+Domain skew, with derates                              237.0          187.6
+Domain skew, without derates                           155.2          132.3
+=====================================================  =============  =============
+
+Against the tree stage's estimates (section 7), the route added about 45 ps
+to the plain taps and 129 ps to the tap of the window table's 128 clock
+gates (``clk_tap_1_gate``, 2,048 registers, mean 603.7 ps at SS), whose
+gated nets the global route had sent up to M7 around the congested spine.
+The partition pins lost their balance too (spread of the means 2.5 ps
+before, 32.3 ps after). The electrical report lists 704 lines of slew
+misses, up to 639.7 ps at a spine register's D pin.
