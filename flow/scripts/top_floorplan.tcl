@@ -40,8 +40,13 @@ set column_grid 0.432
 set core_inset  1.08
 set side_margin 10.0
 set gap_width   10.0
-set margin_rows 40
-set spine_rows  150
+set margin_rows 20
+
+# A spine of 150 rows (40.5 um) left its horizontal layers so full that the
+# global route needed 14 extra iterations and sent clock nets around it on
+# M6 and M7, and hold failed by 91 ps after the route. 210 rows with half
+# the margins keep the die about 500 um high.
+set spine_rows  210
 
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {

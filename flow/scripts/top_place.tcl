@@ -208,7 +208,12 @@ make_region spine_east $east_x $middle_y0 $east_port_x $middle_y1 $east
 # of u_window_table in 370 of the 418 gcells reported), so the center is
 # spread at 0.4.
 set center_density 0.4
-set center [matching_insts {^(u_sequencer|u_window_table|u_top_regs|u_readout|u_band_decision)/|u_spine_mag/mag_val}]
+
+# The reset controller joins the center too. Left free, the placer put the
+# core reset synchronizer beside the lane FIFOs at the west end, and its
+# output crossed the spine twice on the way to the output FIFO at the east
+# end (-98.1 ps at SS on global-route parasitics).
+set center [matching_insts {^(u_sequencer|u_window_table|u_top_regs|u_readout|u_band_decision|u_reset_ctrl)/|u_spine_mag/mag_val}]
 set center_half [expr {[region_length $center [expr {$middle_y1 - $middle_y0}] $center_density] / 2}]
 make_region spine_center [expr {$spine_center - $center_half}] $middle_y0 \
   [expr {$spine_center + $center_half}] $middle_y1 $center

@@ -33,17 +33,22 @@ global_route -congestion_iterations 30 \
   -congestion_report_file $report_dir/6_congestion.rpt \
   -verbose
 
-# ---- Hold repair on routed estimates --------------------------------------
+# ---- Repair on routed estimates -------------------------------------------
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# No hold repair here. Run 10's route stage found 4,477 hold endpoints on
-# global-route parasitics (worst -91.2 ps, against +0.5 ps after the tree on
-# placement estimates), and the resizer then cycled on a scan input at
-# -75.2 ps for over 890 iterations without moving it. Hold is judged on the
-# routed database with extracted parasitics instead.
+# Repair on global-route parasitics, with the new cells routed
+# incrementally. Run 10's hold repair here cycled on a scan input at
+# -75.2 ps for over 890 iterations without moving it, so it is held to 1% of
+# the cells and may stop at that limit (RSZ-0060).
+repair_timing -setup -skip_last_gasp -max_iterations 30 -verbose
+catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 write_clock_report $report_dir/6_global_clock.rpt
 
