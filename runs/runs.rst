@@ -50,6 +50,13 @@ top cts 4              rfe_top      bc26ea2   clock tree   -14.9       -40.8    
 top groute 4           rfe_top      bc26ea2   global rte   -74.8       -4,461.1      -91.2      0         -       -
 top route 4 (pass 0)   rfe_top      c041461   routing      -           -             -          -         30,537  -
 top route 4 (pass 1)   rfe_top      c041461   routing      -           -             -          -         8,229   -
+top route 4 (final)    rfe_top      fef57be   routing      -169.2      -6,042.1      -84.1      -         8,229   446,628
+top place 11           rfe_top      -         placement    -4.6        -6.4          +10.0      -         -       446,074
+top cts 11             rfe_top      -         clock tree   +1.3        0             -30.5      -         -       446,740
+top groute 11          rfe_top      -         global rte   -98.1       -10,924.2     -35.9      0         -       -
+top place 12           rfe_top      be43219   placement    +0.2        0             +10.0      -         -       446,081
+top cts 12             rfe_top      be43219   clock tree   +0.9        0             -5.3       -         -       446,758
+top groute 12          rfe_top      be43219   global rte   -23.6       -141.5        -6.8       0         -       -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  ======  ===========
 
 The records are partition_placement.rst, partition_route.rst,
@@ -68,3 +75,8 @@ routing (OpenRCX), and signoff is the worst of both modes in the sign-off
 run (runs/signoff_runs.rst); DRC there is the router's count. Top cts 3
 allowed setup violations in hold repair, cts 4 did not; top groute 4 is the
 global route of cts 4, timed on its parasitics without hold repair.
+Top route 4 (final) is the same two passes run again with the filler step
+fixed, timed by the final stage against the routed partition's views. Top
+runs 11 and 12 widen the spine (top_route.rst, section 10); run 11 changed
+only the floorplan of bdfc964 and has no commit of its own, and their global
+route rows for run 12 are after the stage's repair.

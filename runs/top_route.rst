@@ -363,3 +363,73 @@ gated nets the global route had sent up to M7 around the congested spine.
 The partition pins lost their balance too (spread of the means 2.5 ps
 before, 32.3 ps after). The electrical report lists 704 lines of slew
 misses, up to 639.7 ps at a spine register's D pin.
+
+10 Runs 11 and 12: a wider spine
+================================
+
+Run 10's global route needed 14 extra iterations, and its spine was close to
+full on the horizontal layers. The M4 guides in 2 um bands across x = 300
+to 500 um cover 55 to 85% of the tracks left after the 25% adjustment. The clock nets, which may use M4 to M7 only, were rerouted around
+it in the extra iterations. The worst of them,
+``clknet_3_6_0_clk_tap_1_flop``, spans 62 um between its driver and its 18
+leaf buffers, and its guides climb to M7 at x = 420 um and run 70 um north
+over partition column 1 before they come back down.
+
+Both runs were made in a separate checkout from the floorplan on, with the
+same synthesis and partition views as run 10, on two or three threads. Run
+11 changes only the floorplan. The spine is 210 rows (56.7 um) instead of 150,
+and the north and south margins are 20 rows instead of 40, so the die is
+1,051.9 x 506.0 um (2.08:1) instead of 500.6 um high. The bump sites do not
+change. Its global route took 4 extra iterations and 3 min 14 s, and hold on
+its parasitics was -35.9 ps at 219 endpoints (nearly all scan inputs),
+against -91.2 ps at 4,477. Setup was -98.1 ps, worse than run 10's -74.8 ps,
+on the core reset::
+
+   u_reset_ctrl/u_core_clk/stage2_q  (x = 79 um)          575.3  (clock)
+   wire3280/Y (BUFx16f, x = 420 um)               170.4    970.2
+   u_reset_ctrl/_39_/Y (NAND2x2, x = 521 um)               1032.7
+   wire1153/Y ... wire1148/Y (x = 660 to 912 um)           1381.9
+   u_out_fifo/read_slot_q[1]/D (x = 993 um)                1562.8   slack -98.1
+
+The placer had put the core reset synchronizer at the west end, beside the
+lane FIFO logic that it also resets, so its output crossed the spine to the
+reset logic at the center and back out to the output FIFO at the east end.
+The same path limited run 10 after its tree (-14.9 ps). Of the 610 setup
+endpoints, 453 were window table registers behind the same reset.
+
+Run 12 adds two changes. The reset controller joins the center region, and
+the global-route stage repairs setup and then hold on its parasitics (hold
+held to 1% of the cells), then routes the changed nets incrementally. The
+synchronizer now sits at x = 441 um, and placement met setup (+0.2 ps).
+
+=====================================================  ==========  ==========  ==========
+Item                                                   Run 10      Run 11      Run 12
+=====================================================  ==========  ==========  ==========
+Spine height (um)                                      40.5        56.7        56.7
+Setup after placement (ps)                             -4.0        -4.6        +0.2
+Setup / hold after the tree (ps)                       -14.9/+0.5  +1.3/-30.5  +0.9/-5.3
+Insertion, SS with derates, after the tree (ps)        563.8       638.5       585.0
+Domain skew, SS with / without derates (ps)            111.3/45.2  178.8/106.1 124.5/54.6
+Global route extra iterations, time                    14, 9 min   4, 3 min    3, 3 min
+Overflow                                               0           0           0
+Setup at global route, before repair (ps)              -74.8       -98.1       -118.9
+Hold at global route, before repair (ps)               -91.2       -35.9       -19.7
+Setup / hold after the repair (ps)                     -           -           -23.6/-6.8
+=====================================================  ==========  ==========  ==========
+
+The repair resized 167 cells and added 8 buffers for setup, then added 707
+hold buffers and stopped at its limit (RSZ-0060) with hold at -6.8 ps. The
+worst setup path left runs from the core reset synchronizer at the center,
+clocked at 599.9 ps, to the clock gate of a lane FIFO's head register at the
+west end, whose clock pin arrives at 423.7 ps::
+
+   u_reset_ctrl/u_core_clk/stage2_q/CLK                    599.9
+   wire1188/Y, wire1187/Y (BUFx16f)               265.1   1008.2
+   u_lane_front/g_lane_a[2].u_fifo/u_head_gate/u_icg/ENA   1374.8   slack -23.6
+
+Run 11's tree stage left one hold endpoint at -30.5 ps and run 12's 18 at up
+to -5.3 ps after its own padding, which the global-route repair then took
+up. The tree figures of runs 11 and 12 assume the same partition latency as
+run 10. The flow from be43219 on builds run 12. Run 12's detailed route was
+started on eight threads, bounded to two passes like run 10's, and is not
+part of this record.
