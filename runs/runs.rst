@@ -78,5 +78,5 @@ global route of cts 4, timed on its parasitics without hold repair.
 Top route 4 (final) is the same two passes run again with the filler step
 fixed, timed by the final stage against the routed partition's views. Top
 runs 11 and 12 widen the spine (top_route.rst, section 10); run 11 changed
-only the floorplan of bdfc964 and has no commit of its own, and their global
-route rows for run 12 are after the stage's repair.
+only the floorplan of bdfc964 and has no commit of its own. The global route
+row of run 12 is after the stage's repair.
