@@ -201,12 +201,52 @@ cell checks          a netlist, a missing path, an unset variable and    ``canno
 7 Not run and open
 ==================
 
-Flat timing has not run on extracted parasitics, because no level is routed.
-Its default inputs are sign-off's ``layout/final.v`` and
-``parasitics/SS.spef`` and ``FF.spef`` of each level, which exist only after
-a whole sign-off run on the routed databases. The join of the top's SPEF and
-the partition's SPEF at the partition pins was seen only with SPEF written
-by the placement estimate, not with the extractor's. No figure in section 4
-bears on the design. The utilization rule compares the free-area figure with
+Flat timing on extracted parasitics is recorded in section 8. No figure in
+section 4 bears on the design. The utilization rule compares the free-area figure with
 a target that the specification states for cells and macros together, so it
 is a loose bound on the placed partition.
+
+8 Flat timing on the routed levels
+==================================
+
+``make flat_timing`` ran on the netlists and SPEF that the full sign-off
+runs wrote for partition run R1 and top run 10 (``runs/signoff_runs.rst``,
+sections 2 and 3), in 579 s at SS and 927 s at FF on two threads. Every
+loaded net of both levels had parasitics, so the join of the extractor's
+SPEF at the partition pins held. The verdicts::
+
+   FAIL  insertion delay    SS    686.5 ps  limit  595.0 ps
+   FAIL  clock skew         SS    172.7 ps  limit  100.0 ps
+   PASS  boundary hold      SS    100.5 ps  limit    0.0 ps  (1745 endpoints, 0 below 0)
+   FAIL  setup WNS          SS   -169.2 ps  limit    0.0 ps
+   PASS  insertion delay    FF    511.0 ps  limit  595.0 ps
+   FAIL  clock skew         FF    154.2 ps  limit  100.0 ps
+   PASS  boundary hold      FF     31.8 ps  limit    0.0 ps  (1745 endpoints, 0 below 0)
+
+The table gives the clock arrival of each group of sinks.
+
+==========  ======  =====  ===================  ===================
+Group       Sinks   SRAMs  SS, min - max (ps)   FF, min - max (ps)
+==========  ======  =====  ===================  ===================
+top         9,355   0      513.8 - 681.7        356.8 - 499.1
+u_channel0  7,952   18     557.0 - 651.2        383.9 - 478.0
+u_channel1  7,952   18     588.3 - 686.5        411.7 - 511.0
+u_channel2  7,952   18     563.8 - 659.4        390.3 - 486.1
+u_channel3  7,952   18     550.3 - 642.1        375.5 - 468.0
+u_channel4  7,952   18     557.1 - 651.4        384.0 - 478.2
+u_channel5  7,952   18     572.4 - 668.7        397.8 - 494.8
+u_channel6  7,952   18     567.5 - 663.2        393.8 - 490.1
+u_channel7  7,952   18     553.0 - 645.0        378.2 - 471.0
+==========  ======  =====  ===================  ===================
+
+The latest sinks are the corner-turn bank registers of ``u_channel1``,
+whose clock pin arrives latest of the eight after the route (section 9 of
+``runs/top_route.rst``), behind the partition's own 105 ps spread. The
+earliest are the east port's skid registers at the top. Insertion at SS and
+skew at both corners fail because of what the two routes left: the 32 ps
+spread of the partition pins, the 105 ps spread inside the partition and the
+late window-table tap at the top. Hold across the
+boundaries has 689 endpoints into the top (worst +212.6 ps at SS, +71.0 ps
+at FF) and 1,056 into the partitions (worst +100.5 ps at SS, +31.8 ps at
+FF, at ``u_channel1/cmd_chirp_q[0]``). The worst setup path is the window
+table's read at the top (-169.2 ps), as in the final stage's own report.
