@@ -47,8 +47,10 @@ for name in names:
     props.name = name
     view.insert_layer(view.end_layers(), props)
 
-view.zoom_fit()
-box = view.box()
+# The picture takes the die's proportions, since the view's own box does not
+box = view.cellview(index).cell.dbbox()
 size_y = max(1, int(size_x * box.height() / box.width()))
+view.resize(size_x, size_y)
+view.zoom_box(box)
 view.save_image(png_file, size_x, size_y)
 print(f"wrote {png_file} ({size_x} x {size_y}) from {gds_file}")
