@@ -378,7 +378,7 @@ depend on a macro are estimates for this reason.
 8.1 Top
 -------
 
-The top is a rectangle of 1,050 x 500 um. The partitions stand in two rows of
+The top is a rectangle of 1,050 x 506 um. The partitions stand in two rows of
 four beside a horizontal spine of top logic. The north row is placed R0 and
 the south row MX, so that the pins of all partitions face the spine. The sizes
 are derived below.
@@ -389,9 +389,9 @@ Item                   Value                      Derivation
 Partition              250 x 216 um               section 8.2
 Channels               10 um                      between partition columns
 Width                  1,050 um                   4 x 250 + 3 x 10 + 2 x 10 margin
-Spine                  40 um                      between the rows
-Height                 500 um                     2 x 216 + 40 + 2 x 14 margin
-Partition share        82% of 0.525 mm^2          8 x 54,000 um^2
+Spine                  56.7 um (210 rows)         between the rows
+Height                 506 um                     2 x 218 + 56.7 + 2 x 6.5 margin
+Partition share        82% of 0.532 mm^2          8 x 54,600 um^2
 =====================  =========================  ==================================
 
 The lane FIFOs and deskew sit at the west end of the spine under the lane
@@ -400,9 +400,13 @@ output FIFO and east register at its east end under the ``out_`` pins. The
 spine height is set by routing and register placement rather than by cell
 area. At its center about 430 signal nets cross it (sample buses to the east
 columns, magnitudes to the center, read data to the east end, and the command
-and request buses), against about 1,450 horizontal tracks on M4 and M6 in
-40 um. The top's cells fill about a tenth of the spine, which leaves room for
-the pipeline registers under each partition.
+and request buses). A first spine of 40.5 um held them on paper, with about
+1,450 horizontal tracks on M4 and M6, but the global route of the top used
+55 to 85% of its M4 tracks between x = 300 and 500 um, and rerouted clock
+nets around it over the partitions. At 56.7 um the same netlist routes with a
+quarter of the rip-up iterations (``runs/top_route.rst``, section 10). The
+margins north and south of the partition rows are 5.4 um, enough for the
+clock root buffer and the north group's buffers.
 
 The pins are grouped by edge below. The span assumes a pin pitch of 0.256 um
 (four M6 or M7 tracks) and shows the room left on each edge.
