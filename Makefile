@@ -113,8 +113,11 @@ $(CHANNEL_BUILD)/6_cts.odb: $(CHANNEL_BUILD)/5_place.odb $(STAMPS)/channel_cts.s
 $(CHANNEL_BUILD)/7_groute.odb: $(CHANNEL_BUILD)/6_cts.odb $(STAMPS)/channel_groute.sha
 	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_groute.log flow/scripts/channel_route.tcl
 
+# An empty CHANNEL_DROUTE_END_ITER leaves the router's own pass limit
+CHANNEL_DROUTE_END_ITER ?= 15
+
 $(CHANNEL_BUILD)/7_route.odb: $(CHANNEL_BUILD)/7_groute.odb $(STAMPS)/channel_route.sha
-	$(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_route.log flow/scripts/channel_droute.tcl
+	CHANNEL_DROUTE_END_ITER=$(CHANNEL_DROUTE_END_ITER) $(CHANNEL_OPENROAD) -log $(CHANNEL_BUILD)/logs/7_route.log flow/scripts/channel_droute.tcl
 
 # One step writes the database, DEF, netlist and SPEF
 $(CHANNEL_BUILD)/final.odb: $(CHANNEL_BUILD)/7_route.odb $(STAMPS)/channel_final.sha
