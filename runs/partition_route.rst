@@ -307,3 +307,43 @@ was stopped. The count points at something other than 469 rerouted nets,
 for example the router treating the kept wiring as new, but the cause was
 not found in this session. The stage was taken out of the flow, so
 ``final.odb`` is R1's routed database as it stands.
+
+9 Rebuild from the checkout (run R2)
+====================================
+
+Run R2 is ``make channel_groute NUM_CORES=8``, ``make channel_route
+NUM_CORES=10`` and ``make channel NUM_CORES=3`` on a new machine, from an
+empty ``build/``, with the flow of R1 and one change: the detailed route
+ends after pass 15 (``CHANNEL_DROUTE_END_ITER``), since R1 had reached its
+last 8 violations at pass 7 and ran to pass 60 without clearing one.
+Placement repeated R1's figures exactly; the tree and the global route came
+out within a few picoseconds of them:
+
+=====================================  ===============  ===============
+Figure                                 R1               R2
+=====================================  ===============  ===============
+Placement setup / TNS / hold (ps)      -6.47/-20.35/    -6.47/-20.35/
+                                       +0.18            +0.18
+Placed design area (um^2)              29,939           29,939
+Tree setup / hold (ps)                 -1.0/+9.99       -1.01/+9.87
+Global route setup / TNS / hold (ps)   -6.47/-12.97/    -2.34/-4.49/
+                                       +10.0            +7.30
+Hold buffers at global route           307              299
+Violations after passes 0, 1, 2        13,682, 2,069,   13,505, 2,255,
+                                       1,458            1,519
+Violations at the end                  8 (pass 60)      8 (pass 15)
+Detailed route time, ten threads       1 h 41 min       1 h 08 min
+Wire length (um), vias                 470,583,         470,000,
+                                       498,003          498,669
+Final setup / TNS / hold (ps)          -48.1/-293.4/    -46.4/-234.7/
+                                       -1.1             -2.7
+Latency SS, min to max (ps)            241.6 to 346.9   241.2 to 346.9
+Latency FF, min to max (ps)            141.5 to 226.1   141.8 to 222.3
+=====================================  ===============  ===============
+
+The 8 violations are the same M4 spacing at y = 133.056 um where the banks
+of a column abut (section 7). The final figures are the flow's own report
+(``reports/8_final_timing.rpt``, OpenRCX parasitics). R1 also ran on eight
+threads up to the global route; why the tree stage came out a few
+picoseconds apart was not looked into, so R2 counts as a new run and not as
+a copy of R1.

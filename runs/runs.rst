@@ -57,6 +57,10 @@ top groute 11          rfe_top      -         global rte   -98.1       -10,924.2
 top place 12           rfe_top      be43219   placement    +0.2        0             +10.0      -         -       446,081
 top cts 12             rfe_top      be43219   clock tree   +0.9        0             -5.3       -         -       446,758
 top groute 12          rfe_top      be43219   global rte   -23.6       -141.5        -6.8       0         -       -
+channel R2 place       rfe_channel  a422fcc   placement    -6.47       -20.35        +0.18      -         -       29,939
+channel R2 cts         rfe_channel  a422fcc   clock tree   -1.01       -1.01         +9.87      -         -       30,205
+channel R2 groute      rfe_channel  a422fcc   global rte   -2.34       -4.49         +7.30      0         -       -
+channel R2 route       rfe_channel  a422fcc   routing      -46.4       -234.7        -2.7       0         8       30,292
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  ======  ===========
 
 The records are partition_placement.rst, partition_route.rst,
@@ -79,4 +83,6 @@ Top route 4 (final) is the same two passes run again with the filler step
 fixed, timed by the final stage against the routed partition's views. Top
 runs 11 and 12 widen the spine (top_route.rst, section 10); run 11 changed
 only the floorplan of bdfc964 and has no commit of its own. The global route
-row of run 12 is after the stage's repair.
+row of run 12 is after the stage's repair. Channel R2 is R1's flow rebuilt from an empty
+build folder with its detailed route ended after pass 15
+(partition_route.rst, section 9); its route row is the final stage's report.
