@@ -88,3 +88,18 @@ record::
    fail pending/*: nothing fails under the pending row rfe_channel:record: remove the row
 
 That row was removed.
+
+3 Top, run 10 (not finished)
+============================
+
+The first full run on top run 10 (``signoff run signoff/rfe_top.toml -j 8``)
+passed lock, size, design, structure, bench, equiv, coverage, rtl,
+placement, gatesim, crossings, mutants, grid and macros, and wrote the
+netlist and parasitics that flat timing later read
+(``runs/own_checks_pd.rst``, section 8). Its drc check samples 1,082 of the
+die's 5,355 windows of 10 um; each window took about 20 minutes of one core,
+and 53 to 56 were done after about 40 minutes, which puts the check at
+about 14 hours on eight cores. The run was stopped there. A second run
+without the drc check (``--only function,logic,timing,layout,project,lvs``)
+had passed mutants and grid when the machine stopped, and left no report.
+Neither run gave a verdict.

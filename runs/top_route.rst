@@ -433,3 +433,78 @@ up. The tree figures of runs 11 and 12 assume the same partition latency as
 run 10. The flow from be43219 on builds run 12. Run 12's detailed route was
 started on eight threads, bounded to two passes like run 10's, and is not
 part of this record.
+
+11 Run 12 rebuilt: detailed route, final database and GDS
+==========================================================
+
+On a new machine, with an empty ``build/``, ``make top_groute
+NUM_CORES=6`` rebuilt run 12 from synthesis on the early views of partition
+R2 (``runs/partition_route.rst``, section 9). Placement, the tree and the
+global route with its repair repeated run 12's figures of section 10
+exactly: +0.2 ps after placement, +0.9/-5.3 ps after the tree (insertion
+585.0 ps, domain skew 124.5/54.6 ps), -23.6/-6.8 ps after the global route's
+repair with 707 hold buffers (RSZ-0060). ``make top_route NUM_CORES=12
+TOP_DROUTE_END_ITER=1`` then ran the two bounded passes in 1 h 42 min (peak
+13.8 GB), against run 10's 1 h 47 min:
+
+=====================================  ==========  ==========
+Item                                   Run 10      Run 12
+=====================================  ==========  ==========
+Violations after pass 0                30,537      24,389
+Time of pass 0 (min)                   46          47
+Violations after pass 1                8,229       5,356
+Time of pass 1 (min)                   61          55
+Wire length after pass 1 (um)          1,068,460   1,117,622
+=====================================  ==========  ==========
+
+The violations left after pass 1, by layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   CutSpcTbl            0      0      0      0    144      0     69      0      4
+   EOL                  0    406      0    134      0     78      0     12      0
+   Metal Spacing       21    115      0    611      0     94      0     12      0
+   Recheck              1    128      0     94      0     10      0      0      0
+   Rect Only            0      0      0     30      0      6      0     30      0
+   Short                0    396     19    212      3    114      1     11      0
+   eolKeepOut           0   1705      0    435      0    401      0     60      0
+
+The wider spine left a fifth fewer violations after each pass, and they
+still sit mostly on M2 at cell pins (eolKeepOut 1,705, shorts 396). The
+partition's route cleared a first pass of 13,505 in its later passes; the
+top's route was bounded to two passes so that the run fits a session.
+
+``make top_final NUM_CORES=8`` then wrote the final database, DEF,
+netlist and SPEF and timed the top against the views of partition R2 (6
+min), and merged ``final.gds`` with R2's GDS (under a minute). Its report:
+
+=====================================================  ==============  ==============
+Item                                                   Run 10          Run 12
+=====================================================  ==============  ==============
+Setup at SS (ps), TNS (ps)                             -169.2, -6,042  -80.0, -813.6
+Hold (ps)                                              -84.1           -14.3
+Partition clock pins at SS, spread of the means (ps)   32.3            11.8
+Insertion at SS, top registers, largest (ps)           681.8           591.6
+Domain skew at SS, with / without derates (ps)         237.0 / 155.2   161.5 / 89.8
+Insertion at FF (ps)                                   499.4           420.0
+Domain skew at FF, with / without derates (ps)         187.6 / 132.3   122.1 / 74.2
+Window table tap ``clk_tap_1_gate``, mean at SS (ps)   603.7           514.6
+Lines of the slew report                               704             295
+=====================================================  ==============  ==============
+
+The stage takes the partition's latency as 250 ps at SS and 150 ps at FF,
+so these clock figures leave out the spread inside the partition (241.2 to
+346.9 ps at SS in R2); flat timing measures both together. The worst setup
+path is still the window table's read, now 80 ps short and launched 73 ps
+after its capture clock::
+
+   u_sequencer/win_addr[0]/CLK                             534.1  (clock)
+   u_sequencer/_0589_/Y (INVx1, fanout 23)        133.6    783.1
+   u_window_table/_08561_/Y (NAND2x2, 16)         173.2    956.3
+   u_window_table/_08801_/Y (NAND2x1, 5)          221.3   1329.9
+   u_window_table/seq_coef[15]/D                          1552.9
+   capture clock 460.8 ps, CRPR 61.4 ps                    slack -80.0
+
+The worst hold path is a scan shift between two lane FIFO registers
+(``write_gray_q[2]`` to an entry's SI, -14.3 ps). The slew misses are on
+the repair's long-wire buffers (``wireN``) along the spine, up to 530.4 ps
+against 320 ps.
