@@ -151,6 +151,15 @@ pass: the top's 32 (25 on ``clk``, three on each lane clock, one on
   207      22  direct    -                         pass, through u_channel7 scan_in[21]
    SCAN SHIFT PASS: 208 chains, 11542 scan flops, 285 s
 
+1.6 Routed top, run 12
+----------------------
+
+The same command on the routed top of run 12 (``runs/top_route.rst``,
+section 11), with the slow view of partition R2 standing in for the eight
+partitions, on one thread beside the sign-off runs. All 208 chains pass::
+
+   SCAN SHIFT PASS: 208 chains, 11542 scan flops, 504 s
+
 2 Four-state reset simulation
 =============================
 

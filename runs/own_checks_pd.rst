@@ -250,3 +250,55 @@ boundaries has 689 endpoints into the top (worst +212.6 ps at SS, +71.0 ps
 at FF) and 1,056 into the partitions (worst +100.5 ps at SS, +31.8 ps at
 FF, at ``u_channel1/cmd_chirp_q[0]``). The worst setup path is the window
 table's read at the top (-169.2 ps), as in the final stage's own report.
+
+9 Routed levels again: top run 12 and partition R2
+==================================================
+
+The cell checks ran through make on the final databases of partition R2
+and top run 12 (``make hold_buffer_share slvt_share utilization``)::
+
+   PASS  rfe_channel  hold cells  2.05% of cell area  limit under 10.0%  (2003 cells, 146.0 of 7123.2 um2)
+   PASS  rfe_top      hold cells  4.95% of cell area  limit under 10.0%  (6177 cells, 450.3 of 9101.8 um2)
+   PASS  rfe_channel  SLVT   8.5% of cells  limit 28.0%  (3949 of 46691)
+   PASS  rfe_top      SLVT  18.7% of cells  limit 28.0%  (9362 of 50101)
+   PASS  design       SLVT   9.7% of cells  limit 28.0%  (40954 of 423629, 8 partitions and the top)
+   PASS  rfe_channel  utilization  23.8%  limit  54.0%  (cells 7305.0 of 30644.4 um2, with macros 56.5% of core)
+
+``make flat_timing NUM_CORES=2`` then read the netlists and SPEF that the
+sign-off runs of R2 (section 4 of ``runs/signoff_runs.rst``) and of top run
+12 (section 5) wrote, beside those runs, and took about 34 minutes for both
+corners. The verdicts::
+
+   FAIL  insertion delay    SS    644.4 ps  limit  595.0 ps
+   FAIL  clock skew         SS    147.6 ps  limit  100.0 ps
+   PASS  boundary hold      SS     94.5 ps  limit    0.0 ps  (1745 endpoints, 0 below 0)
+   FAIL  setup WNS          SS    -80.0 ps  limit    0.0 ps
+   PASS  insertion delay    FF    467.2 ps  limit  595.0 ps
+   FAIL  clock skew         FF    126.4 ps  limit  100.0 ps
+   PASS  boundary hold      FF     31.7 ps  limit    0.0 ps  (1745 endpoints, 0 below 0)
+
+==========  ======  =====  ===================  ===================
+Group       Sinks   SRAMs  SS, min - max (ps)   FF, min - max (ps)
+==========  ======  =====  ===================  ===================
+top         9,355   0      496.8 - 591.1        340.8 - 419.6
+u_channel0  7,952   18     550.4 - 643.2        377.9 - 466.3
+u_channel1  7,952   18     551.9 - 644.4        378.8 - 467.2
+u_channel2  7,952   18     537.9 - 628.5        365.7 - 451.8
+u_channel3  7,952   18     547.5 - 638.2        372.9 - 459.8
+u_channel4  7,952   18     550.1 - 642.8        377.6 - 466.0
+u_channel5  7,952   18     547.5 - 639.6        374.7 - 462.6
+u_channel6  7,952   18     542.2 - 633.2        369.9 - 456.5
+u_channel7  7,952   18     547.9 - 638.6        373.2 - 460.1
+==========  ======  =====  ===================  ===================
+
+Against run 10 with R1 (section 8), insertion at SS fell from 686.5 to
+644.4 ps and skew from 172.7 to 147.6 ps (154.2 to 126.4 ps at FF): the
+eight partitions' earliest sinks now lie within 14 ps of each other at SS
+(50 ps in run 10), and the window table's tap no longer arrives late. What is left is mostly the partition's
+own spread of about 93 ps between its engine band and its corner-turn bank
+registers (the latest sinks, ``u_ct_buffer.g_group[2]`` bank enable and
+write registers), with the top's registers 496.8 to 591.1 ps in between.
+Hold across the boundaries passes: 689 endpoints into the top (worst
++237.5 ps at SS) and 1,056 into the partitions (worst +94.5 ps at SS,
++31.7 ps at FF; into the top +91.8 ps at FF). The setup WNS is the window table's read, as in the final
+stage's report.

@@ -103,3 +103,51 @@ about 14 hours on eight cores. The run was stopped there. A second run
 without the drc check (``--only function,logic,timing,layout,project,lvs``)
 had passed mutants and grid when the machine stopped, and left no report.
 Neither run gave a verdict.
+
+4 Partition, run R2
+===================
+
+``signoff run signoff/rfe_channel.toml -j 3`` on partition run R2
+(``runs/partition_route.rst``, section 9), on three cores beside the top's
+detailed route and sign-off, in 2 h 20 min. Verdict::
+
+   SIGNOFF OPEN rfe_channel (not signed off): 23 passed; open: routing, ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+   levels, goals, faults
+
+Every failing item stands in ``signoff/pending``, whose rows now give R2's
+figures. The record check compared the run with R1's row of
+``runs/signoff.csv`` and passed all 16 items. The drc check ran the deck on
+115 of the die's 572 windows and found no violation; the mutants check
+caught 30 of 30 and 18 of 20 (survivors 99 and 106, see
+``runs/mutants.rst``). The failing items::
+
+   routing   rules/Metal_Spacing/M4: 8, where two banks of a column abut
+   ir        drop/VDD 0.81257 % (at most 0.5), 5.69 mV at clkbuf_leaf_7_bank_channel3_clock
+             drop/VSS 0.644 % (at most 0.5), 4.51 mV at clkbuf_leaf_4_bank_channel2_clock
+   slack     setup/func/SS -0.046381 ns, u_ct_buffer.g_group[3].g_bank[3].u_bank.u_ram/rd_out[57]
+             to u_window.input_im_q[9]; 16 of 18302 endpoints miss, by 0.2354 ns in all
+             hold/func/SS and hold/shift/SS -0.00357 ns, scan_in[6] to
+             u_engine.u_stage4.line_im[0][78]/SI
+             setup/shift/SS -0.03672 ns, scan_in[20] to a bank write-word register's SI
+             output_setup/shift/SS -0.057127 ns, to scan_out[13]
+   clocks    slew/TT 116.49 ps (at most 60), 75 of 7970 clock pins over
+   electrical slew/SS 437 pins over 0.32 ns, worst 0.4099 ns at bank write-word registers
+
+==============================  ====================  ====================
+Figure                          R1                    R2
+==============================  ====================  ====================
+Setup slack (worst of modes)    -55.3 ps (shift, SS)  -57.1 ps (shift, SS)
+Setup slack, func at SS         -48.1 ps              -46.4 ps
+Hold slack (worst)              -1.1 ps at FF         -3.6 ps at SS
+Clock latency at SS             285.7 ps              284.0 ps
+Clock skew                      60.8 ps               61.1 ps
+Clock slew at TT                115.6 ps              116.5 ps
+Power (TT)                      105.9 mW              105.9 mW
+IR drop, static                 0.81% (5.65 mV)       0.81% (5.69 mV)
+Utilization                     56.5%                 56.5%
+Placed cells                    46,693                46,691
+Wire length                     470,583 um            470,001 um
+Router violations               8                     8
+DRC violations                  0 (115 of 572)        0 (115 of 572)
+==============================  ====================  ====================
