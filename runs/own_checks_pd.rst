@@ -294,9 +294,9 @@ u_channel7  7,952   18     547.9 - 638.6        373.2 - 460.1
 Against run 10 with R1 (section 8), insertion at SS fell from 686.5 to
 644.4 ps and skew from 172.7 to 147.6 ps (154.2 to 126.4 ps at FF): the
 eight partitions' earliest sinks now lie within 14 ps of each other at SS
-(50 ps in run 10), and the window table's tap no longer arrives late. What is left is mostly the partition's
-own spread of about 93 ps between its engine band and its corner-turn bank
-registers (the latest sinks, ``u_ct_buffer.g_group[2]`` bank enable and
+(38 ps in run 10), and the window table's tap no longer arrives late.
+What is left is mostly the partition's own spread of about 93 ps between
+its engine band and its corner-turn bank registers (the latest sinks, ``u_ct_buffer.g_group[2]`` bank enable and
 write registers), with the top's registers 496.8 to 591.1 ps in between.
 Hold across the boundaries passes: 689 endpoints into the top (worst
 +237.5 ps at SS) and 1,056 into the partitions (worst +94.5 ps at SS,
