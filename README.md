@@ -9,35 +9,39 @@ lanes, drives the partitions in lockstep, decides the Doppler-division
 rotation from the summed spectra and emits six transmitters by 16 Doppler bins
 per range bin as 256-bit words. The block has 144 SRAM macros.
 
-![rfe_channel placed](runs/rfe_channel_placed.png)
+![rfe_top routed](runs/rfe_top_routed.png)
 
-![rfe_top placed](runs/rfe_top_placed.png)
-
-![rfe_channel routed](runs/rfe_channel_routed.png)
-
-The pictures show `rfe_channel` after placement (run P5 of
-runs/partition_route.rst), with sixteen corner-turn banks in two rows of
-eight paired face to face around 14 um channels, each channel a placement
-region of its bank group, the FFT engine band along the south edge where
-the pins are and the two register files at its corners, and `rfe_top` (run 8 of
-runs/top_placement.rst), with the eight partitions around the spine of top
-logic. The third shows the routed partition of run R1, drawn from its GDS by
-`make routed_pictures` with M2 to M5 only: the M5 straps and the M5 routes
-down the four bank channels in red, M4 in the band in orange; the SRAMs have
-no layout in the kit and show dark.
+The picture shows `rfe_top` of top run 12 after detailed routing, drawn
+from its GDS by `make routed_pictures` with M2 to M7: the eight partitions
+in two rows of four, merged from the GDS of partition run R2, and the spine
+of top logic between them. The SRAMs have no layout in the kit and show dark.
+The placed levels and the routed partition are drawn in
+`runs/rfe_channel_placed.png`, `runs/rfe_top_placed.png` and
+`runs/rfe_channel_routed.png`.
 
 **Status: not signed off.** The RTL is frozen (see below), and the
-testbench, reference model and constraints are complete. The partition is
-routed (run R1: 8 router violations where stacked banks abut), has its GDS
-and hand-off views, and its first full sign-off run failed on slack,
-electrical, clocks, IR, routing and the run record (runs/signoff_runs.rst,
-signoff/pending). The top is placed, clocked and globally routed without
-overflow (run 10). Its detailed route, bounded to two passes, went from
-30,537 to 8,229 violations and was then lost when the stage stopped in its
-filler step (LVT fillers only); the stage is fixed, so the top has no routed
-database, final database, GDS, full sign-off run or flat timing yet (see
-Open items). Each figure names the run or record that
-made it, and the records name their commits.
+testbench, reference model and constraints are complete. Both levels have
+been taken through every stage to a routed database and a GDS, and judged by
+`signoff run`; neither passes.
+
+- Partition: run R2 (runs/partition_route.rst, section 9) rebuilt R1's
+  flow from an empty build folder: 8 router violations where stacked banks
+  abut, setup -46.4 ps in the flow's own report. Its sign-off run fails on
+  slack, electrical, clocks, IR and routing, each with a pending row, and on
+  the record, whose figures are R1's (runs/signoff_runs.rst, sections 1, 2
+  and 4).
+- Top: run 12 (the wider spine, flow of be43219) is routed in two bounded
+  passes with 5,356 violations left, and has its final database and GDS
+  (runs/top_route.rst, section 11). Its sign-off run without the drc check
+  is written up in runs/signoff_runs.rst, section 5. The drc check was not
+  run to its end at the top: at about 20 minutes a window for 1,082 windows,
+  it needs about 14 hours on eight cores (section 3).
+- Flat timing over both levels ran on top run 10 and partition R1: clock
+  insertion 686.5 ps and whole-domain skew 172.7 ps at SS fail, hold across
+  the partition boundaries passes (runs/own_checks_pd.rst, section 8).
+
+Each figure names the run or record that made it, and the records name
+their commits.
 
 ## Targets and measured results
 
@@ -111,8 +115,13 @@ global (`7_groute.odb`, `6_groute.odb`) and detailed (`7_route.odb`,
 early views (`build/rfe_channel/early_views`, from its placed database);
 its final stage, its GDS and sign-off read the routed partition's views.
 `make top_route TOP_DROUTE_END_ITER=1` ends the top's detailed route after
-its second pass (passes count from 0), as in run 10. `make routed_pictures` draws the routed
-layouts from their GDS.
+its second pass (passes count from 0), as in runs 10 and 12; the
+partition's route ends after pass 15 unless `CHANNEL_DROUTE_END_ITER` says
+otherwise. On a machine of 15 cores, partition run R2 and top run 12 took
+about four hours from an empty `build/` to both GDS files, with the
+partition's route on ten threads beside the top's placement, and the top's
+route on twelve. `make routed_pictures` draws the routed layouts from their
+GDS.
 
 ## Test
 
