@@ -151,3 +151,22 @@ Wire length                     470,583 um            470,001 um
 Router violations               8                     8
 DRC violations                  0 (115 of 572)        0 (115 of 572)
 ==============================  ====================  ====================
+
+5 Top, run 12 (without the drc check)
+=====================================
+
+The top's run was split in two, each with its own output folder. The checks
+that read only the RTL ran first, while the partition was placed
+(``signoff run signoff/rfe_top.toml --only lock,design,bench,coverage,mutants
+-j 4``, on dbf7598, in 22 min)::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed (the runs took 52 s in all)
+   PASS  coverage     3 of 3 items passed (lines 99.81%, branches 99.80%)
+   PASS  mutants      2 of 2 items passed (29 of 30, 20 of 20; survivor 17,
+                      the spine read request stuck at 1, see runs/mutants.rst)
+
+The rest of the run, on the routed top of run 12 with the views and GDS of
+partition R2 (``--only gatesim,logic,timing,layout,lvs,project -j 12
+--record``), started once the top's GDS was merged.

@@ -26,19 +26,20 @@ been taken through every stage to a routed database and a GDS, and judged by
 
 - Partition: run R2 (runs/partition_route.rst, section 9) rebuilt R1's
   flow from an empty build folder: 8 router violations where stacked banks
-  abut, setup -46.4 ps in the flow's own report. Its sign-off run fails on
-  slack, electrical, clocks, IR and routing, each with a pending row, and on
-  the record, whose figures are R1's (runs/signoff_runs.rst, sections 1, 2
-  and 4).
+  abut, setup -46.4 ps at SS. Its sign-off run ends SIGNOFF OPEN: it fails
+  on slack, electrical, clocks, IR and routing, each with a row in
+  signoff/pending, and passes everything else, the record of R1 included
+  (runs/signoff_runs.rst, section 4).
 - Top: run 12 (the wider spine, flow of be43219) is routed in two bounded
   passes with 5,356 violations left, and has its final database and GDS
   (runs/top_route.rst, section 11). Its sign-off run without the drc check
   is written up in runs/signoff_runs.rst, section 5. The drc check was not
-  run to its end at the top: at about 20 minutes a window for 1,082 windows,
-  it needs about 14 hours on eight cores (section 3).
-- Flat timing over both levels ran on top run 10 and partition R1: clock
-  insertion 686.5 ps and whole-domain skew 172.7 ps at SS fail, hold across
-  the partition boundaries passes (runs/own_checks_pd.rst, section 8).
+  run to its end at the top: at about 20 minutes a window for 1,082
+  windows, it needs about 14 hours on eight cores (section 3).
+- Flat timing over both levels (top run 12 with partition R2): clock
+  insertion 644.4 ps at SS and whole-domain skew 147.6 ps at SS and
+  126.4 ps at FF fail; hold across the partition boundaries passes
+  (runs/own_checks_pd.rst, section 9).
 
 Each figure names the run or record that made it, and the records name
 their commits.
@@ -46,36 +47,38 @@ their commits.
 ## Targets and measured results
 
 The table gives each target of the requirements with its present figure and
-the run that measured it. Partition run R1 and top run 10 are this flow's
-latest runs; "sign-off R1" is the full `signoff run` of the partition.
+the run that measured it. Partition run R2 and top run 12 are this flow's
+latest runs; "sign-off R2" is the full `signoff run` of the partition, and
+"sign-off of top run 12" the top's run without its drc check
+(runs/signoff_runs.rst, sections 4 and 5).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | sign-off R1 (bench, test=workload); top `--only bench` on 9e8a57e |
-| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | sign-off R1; CI on bc26ea2 |
-| Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | top `--only coverage` on 9e8a57e; sign-off R1 |
-| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | top `--only mutants` on 9e8a57e; sign-off R1; runs/mutants.rst |
-| Setup at SS, 5% OCV, partition | 0 ps | -48.1 ps in func (16 endpoints, corner-turn read), -55.3 ps in shift (one scan input) | sign-off R1 |
-| Setup at SS, 5% OCV, top | 0 ps | -14.9 ps after the clock tree, -74.8 ps on global-route parasitics; not yet judged on the routed layout | runs/top_route.rst, section 7 |
-| Hold at SS and FF | 0 ps | partition -1.1 ps at FF (one scan shift); top -91.2 ps at FF on global-route parasitics, 4,477 endpoints | sign-off R1; runs/top_route.rst, section 7 |
+| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | sign-off R2 (bench, test=workload); top `--only lock,design,bench,coverage,mutants` on dbf7598 |
+| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | sign-off R2; top `--only lock,design,bench,coverage,mutants` on dbf7598 |
+| Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | the same top run; sign-off R2 |
+| Mutants caught | 85% of all, 70% of control | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | the same top run; sign-off R2; runs/mutants.rst |
+| Setup at SS, 5% OCV, partition | 0 ps | -46.4 ps in func (16 endpoints, corner-turn read), -57.1 ps in shift (output to one scan port) | sign-off R2 |
+| Setup at SS, 5% OCV, top | 0 ps | -80.0 ps, TNS -813.6 ps (window table read), in the final stage's report; flat timing -80.0 ps | top run 12 final stage (runs/top_route.rst, section 11); `make flat_timing` |
+| Hold at SS and FF | 0 ps | partition -3.6 ps at SS (one scan input); top -14.3 ps (one scan shift) in the final stage's report; across the partition boundaries +94.5 ps at SS and +31.7 ps at FF, flat | sign-off R2; top run 12 final stage; `make flat_timing` |
 | SRAM hold at FF without hold buffers (DR-5) | every SRAM input | 2,398 pins, worst +454.5 ps, no hold cell in any driver walk | `make sram_hold` on the netlist and FF parasitics of sign-off R1 |
-| Insertion delay, both levels | 595 ps | not measured flat; top tree estimate 563.8 ps at SS with derates, on a partition latency of 250 ps; partition alone up to 346.9 ps | runs/top_route.rst, section 7; `clock_latency.txt` of R1 |
-| Skew, whole domain | 100 ps | not measured flat; top estimate 111.3 ps with derates, 45.2 ps without; partition alone 60.8 ps (sign-off's figure), 105.3 ps between earliest and latest sink with derates | runs/top_route.rst; sign-off R1; `clock_latency.txt` of R1 |
-| Partition clock pin to sink latency | plan 280 ps, spread 50 ps | SS 241.6 to 346.9 ps, FF 141.5 to 226.1 ps, routed and extracted | `clock_latency.txt` of R1, doc/specification.rst section 9 |
-| Hold buffers | under 10% of cell area | partition 2.04% (routed), top 4.33% (global route) | `make hold_buffer_share` |
-| SLVT share | at most 28% of cells | 9.7% of the design (partition 8.5%, top 19.4%) | `make slvt_share` |
-| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.81% VDD, 0.64% VSS (over its share); top placement estimate 1.05% VDD, 0.96% VSS without the partitions' current | sign-off R1; runs/top_placement.rst, run 10 |
-| Partition cells | estimate 29,000 | 42,553 at synthesis, 46,693 placed | sign-off R1 |
-| Top cells | estimate 17,000 | 37,523 at synthesis, 48,711 after the tree (taps aside) | top synthesis log, run 10; `make slvt_share` |
-| Partition starting utilization | 54% | 54.0% (248.94 x 216 um); 56.5% routed | flow/scripts/check_floorplan.tcl; sign-off R1 |
-| Top outline and channels | about 2:1, channels at most 12 um | 1,051.9 x 500.6 um (2.1:1), channels 9.6 to 10.0 um | top floorplan log |
-| Routing layers | top M1 to M7, partition M1 to M5 | partition wire on M2 to M5 only; top signals on M2 to M7 | sign-off R1 wire lengths; flow/scripts/top_route.tcl |
-| Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 30,537 after the first pass | sign-off R1; runs/top_route.rst, section 8 |
+| Insertion delay, both levels | 595 ps | 644.4 ps at SS (fail), 467.2 ps at FF, flat over both levels with extracted parasitics; latest sinks the corner-turn bank registers of u_channel1 | `make flat_timing` on top run 12 and partition R2 (runs/own_checks_pd.rst, section 9) |
+| Skew, whole domain | 100 ps | 147.6 ps at SS, 126.4 ps at FF (fail); partition alone 105.7 ps at SS between earliest and latest sink, 61.1 ps by sign-off's figure | `make flat_timing`, as above |
+| Partition clock pin to sink latency | plan 280 ps, spread 50 ps | SS 241.2 to 346.9 ps, FF 141.8 to 222.3 ps, routed and extracted | `clock_latency.txt` of R2, doc/specification.rst section 9 |
+| Hold buffers | under 10% of cell area | partition 2.05%, top 4.95%, both routed | `make hold_buffer_share` on R2 and top run 12 |
+| SLVT share | at most 28% of cells | 9.7% of the design (partition 8.5%, top 18.7%) | `make slvt_share` on R2 and top run 12 |
+| Static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.81% VDD, 0.64% VSS (over its share); top not yet judged on the routed run 12; placement estimate of run 10 1.05% VDD, 0.96% VSS without the partitions' current | sign-off R2; runs/top_placement.rst, run 10 |
+| Partition cells | estimate 29,000 | 42,553 at synthesis, 46,691 placed | sign-off R2 |
+| Top cells | estimate 17,000 | 37,523 at synthesis, 50,101 logic cells routed (taps and fill aside) | sign-off of top run 12 |
+| Partition starting utilization | 54% | 54.0% (248.94 x 216 um); 56.5% routed | flow/scripts/check_floorplan.tcl; sign-off R2 |
+| Top outline and channels | about 2:1, channels at most 12 um | 1,051.9 x 506.0 um (2.08:1), channels 9.6 to 10.0 um | top floorplan log, run 12 |
+| Routing layers | top M1 to M7, partition M1 to M5 | partition wire on M2 to M5 only; top signals on M2 to M7 | sign-off R2 wire lengths; flow/scripts/top_route.tcl |
+| Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 5,356 router violations after two bounded passes; the deck not run to its end at the top | sign-off R2; runs/top_route.rst, section 11; runs/signoff_runs.rst, section 3 |
 | Scan chains | at most 400 flops | top 11,542 flops on 32 chains, at most 374; partition 7,964 on 22 chains, at most 391 | runs/top_placement.rst, runs/partition_route.rst |
-| Scan shift, every chain | all pass | 22 partition chains on the routed R1; 208 top chains on placed run 6 | runs/own_checks.rst |
-| Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on bc26ea2 |
-| Clock-domain crossings | every crossing listed | partition passes routed (sign-off R1); top passes on its placed database | sign-off R1; `signoff --only crossings` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (R1); top not run in full | runs/signoff_runs.rst |
+| Scan shift, every chain | all pass | 22 partition chains on the routed R1; 208 chains on the routed top of runs 10 and 12 | runs/own_checks.rst |
+| Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on b368fdd |
+| Clock-domain crossings | every crossing listed | partition passes routed (sign-off R2); top passed on the routed run 10 | sign-off R2; runs/signoff_runs.rst, section 3 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (R2: every failure on the pending list); top: no verdict yet (runs/signoff_runs.rst, sections 3 and 5) | runs/signoff_runs.rst, sections 4 and 5 |
 
 ## Layout of the repository
 
@@ -146,39 +149,35 @@ a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Top: its detailed route, bounded to two passes (`TOP_DROUTE_END_ITER`),
-  left 30,537 and then 8,229 violations, and was lost when the stage stopped
-  in its filler step (runs/top_route.rst, section 8); `make top_route` must
-  run again (about 1 h 45 min on twelve threads).
-  The full sign-off run of the top, its flat timing over both levels
-  (`make flat_timing`, which reads both sign-off runs' netlists and
-  parasitics) and the scan shift check on its routed netlist have not been
-  run, and signoff/pending lists them.
-- Top clock tree: on global-route parasitics hold fails by up to 91.2 ps at
-  4,477 endpoints. The tap trees' upper nets reach their leaf buffers over
-  long stretches of the spine (147.9 ps on one such wire at FF), which the
-  tree stage judged with the M5 estimate and did not repair; the tree stage
-  needs long-wire repair on `clk` and a new route.
-- Partition timing (sign-off R1): the corner-turn read misses setup by
-  48.1 ps at SS (16 endpoints), one scan input by 55.3 ps in shift mode;
-  393 data pins exceed the 320 ps slew at SS and 80 clock pins the 60 ps
-  clock slew at TT. A scripted repair on the routed database with incremental
-  routing was tried and stopped: its detailed route reported 687,963
-  violations at 30% of its first pass, so the stage was taken out of the flow
-  until the cause is known.
-- Partition IR drop is 0.81% VDD and 0.64% VSS against its 0.5% share, worst
-  at clock buffers in the bank channels.
+- Top sign-off: its run on run 12 without the drc check has not given a verdict yet (runs/signoff_runs.rst, section 5). The drc check at the top was not run to its
+  end: it samples 1,082 windows at about 20 minutes each, about 14 hours on
+  eight cores, more than a session (runs/signoff_runs.rst, section 3). The
+  top's sign-off record therefore comes from a run without it, and a full
+  run with drc is still owed.
+- Top routing: the detailed route is bounded to two passes
+  (`TOP_DROUTE_END_ITER=1`) so that it fits a session, and leaves 5,356
+  violations, most on M2 at cell pins (runs/top_route.rst, section 11).
+  The partition's route cleared a first pass of 13,505 in its later passes;
+  the top needs its later passes too, about an hour each at first.
+- Top timing (run 12): the window table's read misses setup by 80.0 ps
+  (launched 73 ps after its capture clock), and the repair's long-wire
+  buffers along the spine miss the 320 ps slew (up to 530 ps).
+- Clock: flat timing gives insertion 644.4 ps at SS against 595 ps and
+  whole-domain skew 147.6 ps at SS and 126.4 ps at FF against 100 ps. Most of the skew is
+  the partition's own spread (241.2 to 346.9 ps at SS): its bank channels'
+  trees arrive late, against the plan's 50 ps. The top's tree balances
+  against an assumed partition latency of 250 ps at SS and 150 ps at FF.
+- Partition timing (sign-off R2): the corner-turn read misses setup by
+  46.4 ps at SS (16 endpoints); in shift mode one scan input by 36.7 ps and
+  one scan output by 57.1 ps; hold by 3.6 ps at SS on one scan input; 437
+  data pins exceed the 320 ps slew at SS and 75 clock pins the 60 ps clock
+  slew at TT. A scripted repair on the routed database was tried in an
+  earlier run and stopped (runs/partition_route.rst, section 8).
+- Partition IR drop is 0.81% VDD and 0.64% VSS against its 0.5% share,
+  worst at clock buffers in the bank channels.
 - Partition routing: 8 M4 spacing violations where two banks of a column
   abut; the floorplan needs a gap of a few M4 tracks there.
-- The partition's clock spread is 105.3 ps at SS against the plan's 50 ps,
-  and its latency reaches 346.9 ps against 280 ps: the bank channels' trees
-  arrive late.
-- The top's tree balances against an assumed partition latency of 250 ps at
-  SS and 150 ps at FF, which lies within 8.5 ps of the routed partition's
-  earliest sinks; the spread above is not accounted for at the top.
 - The top's build stages follow file dates, not content, unlike the
   partition's.
-- The sign-off record (`runs/signoff.csv`) has no rows yet; `make signoff`
-  now passes `--record`.
-- The nine testbench runs take about 40 s (40.3 s in sign-off R1), at the
+- The nine testbench runs take about 53 s in the sign-off runs, above the
   sign-off tool's aim of 40 s.
