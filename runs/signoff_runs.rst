@@ -158,7 +158,7 @@ DRC violations                  0 (115 of 572)        0 (115 of 572)
 The top's run was split in two, each with its own output folder. The checks
 that read only the RTL ran first, while the partition was placed
 (``signoff run signoff/rfe_top.toml --only lock,design,bench,coverage,mutants
--j 4``, on dbf7598, in 22 min)::
+-j 4``, on a422fcc, in about 15 minutes)::
 
    PASS  lock         2 of 2 items passed
    PASS  design       14 of 14 items passed

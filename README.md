@@ -54,8 +54,8 @@ latest runs; "sign-off R2" is the full `signoff run` of the partition, and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | sign-off R2 (bench, test=workload); top `--only lock,design,bench,coverage,mutants` on dbf7598 |
-| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | sign-off R2; top `--only lock,design,bench,coverage,mutants` on dbf7598 |
+| Throughput, last chirp to last word | 17,000 cycles | 16,826 cycles | sign-off R2 (bench, test=workload); top `--only lock,design,bench,coverage,mutants` on a422fcc |
+| Testbench, both levels | all runs pass | 9 of 9 runs pass at both levels | sign-off R2; top `--only lock,design,bench,coverage,mutants` on a422fcc |
 | Coverage, both levels | 90% of lines and branches | top 99.81% and 99.80%, partition 100% and 100% | the same top run; sign-off R2 |
 | Mutants caught | 85% of all, 70% of control | top 29 of 30 and 20 of 20; partition 30 of 30 and 18 of 20 | the same top run; sign-off R2; runs/mutants.rst |
 | Setup at SS, 5% OCV, partition | 0 ps | -46.4 ps in func (16 endpoints, corner-turn read), -57.1 ps in shift (output to one scan port) | sign-off R2 |
