@@ -170,3 +170,20 @@ that read only the RTL ran first, while the partition was placed
 The rest of the run, on the routed top of run 12 with the views and GDS of
 partition R2 (``--only gatesim,logic,timing,layout,lvs,project -j 12
 --record``), started once the top's GDS was merged.
+It had reported these checks when the session ended, 1 h 30 min in::
+
+   PASS  lock, size, structure, equiv, rtl, gatesim, grid, placement, macros
+   FAIL  lvs    6 of 7 items passed, 4299 s
+         fail shorts: 272 shorts: VDD to VSS to center_mag_value[152] to
+         center_mag_value[45], fanout_leaf_net_976 to fanout_leaf_net_982 ...
+         note: asap7 has no LVS deck: the GDS's metal and vias were traced
+         to the cells' pins, and no device was extracted
+
+The shorts are those that the two bounded route passes left (756
+violations of kind Short after pass 1, section 11 of
+``runs/top_route.rst``). The timing checks (corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions), routing, power, ir,
+crossings and the project checks had not reported. A session's runs end
+with it, so this run gives no verdict and writes no record row; the top
+still has no complete sign-off report. Its figures in the README come from
+the flow's final stage and from flat timing until such a run is made.

@@ -33,7 +33,8 @@ been taken through every stage to a routed database and a GDS, and judged by
 - Top: run 12 (the wider spine, flow of be43219) is routed in two bounded
   passes with 5,356 violations left, and has its final database and GDS
   (runs/top_route.rst, section 11). Its sign-off run without the drc check
-  is written up in runs/signoff_runs.rst, section 5. The drc check was not
+  failed lvs on 272 shorts and gave no verdict before the session ended
+  (runs/signoff_runs.rst, section 5). The drc check was not
   run to its end at the top: at about 20 minutes a window for 1,082
   windows, it needs about 14 hours on eight cores (section 3).
 - Flat timing over both levels (top run 12 with partition R2): clock
@@ -73,12 +74,12 @@ latest runs; "sign-off R2" is the full `signoff run` of the partition, and
 | Partition starting utilization | 54% | 54.0% (248.94 x 216 um); 56.5% routed | flow/scripts/check_floorplan.tcl; sign-off R2 |
 | Top outline and channels | about 2:1, channels at most 12 um | 1,051.9 x 506.0 um (2.08:1), channels 9.6 to 10.0 um | top floorplan log, run 12 |
 | Routing layers | top M1 to M7, partition M1 to M5 | partition wire on M2 to M5 only; top signals on M2 to M7 | sign-off R2 wire lengths; flow/scripts/top_route.tcl |
-| Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 5,356 router violations after two bounded passes; the deck not run to its end at the top | sign-off R2; runs/top_route.rst, section 11; runs/signoff_runs.rst, section 3 |
+| Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 5,356 router violations after two bounded passes; 272 shorts in the top's LVS trace; the deck not run to its end at the top | sign-off R2; runs/top_route.rst, section 11; runs/signoff_runs.rst, section 3 |
 | Scan chains | at most 400 flops | top 11,542 flops on 32 chains, at most 374; partition 7,964 on 22 chains, at most 391 | runs/top_placement.rst, runs/partition_route.rst |
 | Scan shift, every chain | all pass | 22 partition chains on the routed R1; 208 chains on the routed top of runs 10 and 12 | runs/own_checks.rst |
 | Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on b368fdd |
 | Clock-domain crossings | every crossing listed | partition passes routed (sign-off R2); top passed on the routed run 10 | sign-off R2; runs/signoff_runs.rst, section 3 |
-| Sign-off | SIGNOFF PASS at both levels | partition OPEN (R2: every failure on the pending list); top: no verdict yet (runs/signoff_runs.rst, sections 3 and 5) | runs/signoff_runs.rst, sections 4 and 5 |
+| Sign-off | SIGNOFF PASS at both levels | partition OPEN (R2: every failure on the pending list); top: no verdict; its run without drc failed lvs on 272 shorts and had not reported timing or routing when the session ended | runs/signoff_runs.rst, sections 4 and 5 |
 
 ## Layout of the repository
 
@@ -149,11 +150,13 @@ a report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Top sign-off: its run on run 12 without the drc check has not given a verdict yet (runs/signoff_runs.rst, section 5). The drc check at the top was not run to its
+- Top sign-off: the run on run 12 without the drc check failed lvs (272
+  shorts, from the route's unfinished passes) and had not reported its
+  timing, routing, IR and project checks when the session ended, so it gave
+  no verdict and no record row (runs/signoff_runs.rst, section 5); a
+  complete run is still owed. The drc check at the top was not run to its
   end: it samples 1,082 windows at about 20 minutes each, about 14 hours on
-  eight cores, more than a session (runs/signoff_runs.rst, section 3). The
-  top's sign-off record therefore comes from a run without it, and a full
-  run with drc is still owed.
+  eight cores, more than a session (section 3).
 - Top routing: the detailed route is bounded to two passes
   (`TOP_DROUTE_END_ITER=1`) so that it fits a session, and leaves 5,356
   violations, most on M2 at cell pins (runs/top_route.rst, section 11).
@@ -163,8 +166,8 @@ a report, a review or a failing test, named in its commit.
   (launched 73 ps after its capture clock), and the repair's long-wire
   buffers along the spine miss the 320 ps slew (up to 530 ps).
 - Clock: flat timing gives insertion 644.4 ps at SS against 595 ps and
-  whole-domain skew 147.6 ps at SS and 126.4 ps at FF against 100 ps. Most of the skew is
-  the partition's own spread (241.2 to 346.9 ps at SS): its bank channels'
+  whole-domain skew 147.6 ps at SS and 126.4 ps at FF against 100 ps.
+  Most of the skew is the partition's own spread (241.2 to 346.9 ps at SS): its bank channels'
   trees arrive late, against the plan's 50 ps. The top's tree balances
   against an assumed partition latency of 250 ps at SS and 150 ps at FF.
 - Partition timing (sign-off R2): the corner-turn read misses setup by
