@@ -77,7 +77,7 @@ latest runs; "sign-off R2" is the full `signoff run` of the partition, and
 | Routing and DRC | no violation | partition: 8 router violations, the deck clean on 115 of 572 windows; top: 5,356 router violations after two bounded passes; 272 shorts in the top's LVS trace; the deck not run to its end at the top | sign-off R2; runs/top_route.rst, section 11; runs/signoff_runs.rst, section 3 |
 | Scan chains | at most 400 flops | top 11,542 flops on 32 chains, at most 374; partition 7,964 on 22 chains, at most 391 | runs/top_placement.rst, runs/partition_route.rst |
 | Scan shift, every chain | all pass | 22 partition chains on the routed R1; 208 chains on the routed top of runs 10 and 12 | runs/own_checks.rst |
-| Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on b368fdd |
+| Four-state reset | no control output unknown | passes at both levels | `make xprop`, CI on 8f9ccee |
 | Clock-domain crossings | every crossing listed | partition passes routed (sign-off R2); top passed on the routed run 10 | sign-off R2; runs/signoff_runs.rst, section 3 |
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN (R2: every failure on the pending list); top: no verdict; its run without drc failed lvs on 272 shorts and had not reported timing or routing when the session ended | runs/signoff_runs.rst, sections 4 and 5 |
 
@@ -132,8 +132,9 @@ GDS.
 The test command is `make -j4 ci`, which `.ci/run` calls. In a clean clone
 with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
 32a1546, in 18 min 28 s on c8c9a8c, in 20 min 52 s on 7bc7cca, in
-26 min 43 s on bc26ea2 and in 27 min 48 s on b368fdd (the last two beside a
-twelve-thread route on the same machine).
+26 min 43 s on bc26ea2, in 27 min 48 s on b368fdd (these two beside a
+twelve-thread route on the same machine) and in 30 min 54 s on 8f9ccee
+(beside the top's sign-off run).
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the four-state reset simulation (`make xprop`), the partition flow
 through global placement with `signoff run --early` on the placed database
