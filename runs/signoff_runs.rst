@@ -170,7 +170,7 @@ that read only the RTL ran first, while the partition was placed
 The rest of the run, on the routed top of run 12 with the views and GDS of
 partition R2 (``--only gatesim,logic,timing,layout,lvs,project -j 12
 --record``), started once the top's GDS was merged.
-It had reported these checks when the session ended, 1 h 30 min in::
+It had reported these checks when the session had to end, about 1 h 40 min in::
 
    PASS  lock, size, structure, equiv, rtl, gatesim, grid, placement, macros
    FAIL  lvs    6 of 7 items passed, 4299 s
