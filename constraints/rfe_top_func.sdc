@@ -70,10 +70,28 @@ set_output_delay {*}$ring_reference -min 0    [get_ports ring_out]
 # Scan data carry no function here. Their pins are at the north edge center,
 # about 250 um from the farthest chain head, so half the cycle is given to
 # each side.
-set_input_delay  {*}$clk_reference -max 500 [get_ports scan_in*]
-set_input_delay  {*}$clk_reference -min 0   [get_ports scan_in*]
-set_output_delay {*}$clk_reference -max 500 [get_ports scan_out*]
-set_output_delay {*}$clk_reference -min 0   [get_ports scan_out*]
+# Each scan port is timed against the clock of its chain. The place stage
+# (flow/scripts/top_place.tcl) gives the top's own chains 0 to 31 to the
+# clock domains in name order: chains 25 to 27 hold lane_a_clk flops, 28 to
+# 30 lane_b_clk flops and 31 the ring_clk flops; chains 0 to 24 and the
+# partitions' chains 32 to 207 are on clk.
+set scan_lane_a [list 25 26 27]
+set scan_lane_b [list 28 29 30]
+set scan_ring   [list 31]
+proc scan_ports {name indices} {
+  get_ports [lmap index $indices { format "%s\[%d\]" $name $index }]
+}
+set scan_clk [lmap index [lsort -integer [lmap port [get_ports scan_in*] {
+  regsub {.*\[([0-9]+)\]$} [get_full_name $port] {\1}
+}]] { expr {$index in [concat $scan_lane_a $scan_lane_b $scan_ring] ? [continue] : $index} }]
+
+foreach {reference indices} [list $clk_reference $scan_clk $lane_a_reference $scan_lane_a \
+                                  $lane_b_reference $scan_lane_b $ring_reference $scan_ring] {
+  set_input_delay  {*}$reference -max 500 [scan_ports scan_in  $indices]
+  set_input_delay  {*}$reference -min 0   [scan_ports scan_in  $indices]
+  set_output_delay {*}$reference -max 500 [scan_ports scan_out $indices]
+  set_output_delay {*}$reference -min 0   [scan_ports scan_out $indices]
+}
 
 # Scan data are ignored while scan_en is low, and the partitions' chains of falling-edge SRAM input registers start and end half a cycle from the ports
 set_false_path -setup -from [get_ports scan_in*]
