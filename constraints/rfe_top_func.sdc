@@ -73,11 +73,12 @@ set_output_delay {*}$ring_reference -min 0    [get_ports ring_out]
 # Each scan port is timed against the clock of its chain. The place stage
 # (flow/scripts/top_place.tcl) gives the top's own chains 0 to 31 to the
 # clock domains in name order: chains 25 to 27 hold lane_a_clk flops, 28 to
-# 30 lane_b_clk flops and 31 the ring_clk flops; chains 0 to 24 and the
-# partitions' chains 32 to 207 are on clk.
+# 30 lane_b_clk flops and 31 the ring_clk flops. Partition p's chains are
+# 32 + 22p to 53 + 22p, and its own stitch (flow/scripts/channel_stitch.tcl)
+# puts its ring_clk flops on its last chain. Every other chain is on clk.
 set scan_lane_a [list 25 26 27]
 set scan_lane_b [list 28 29 30]
-set scan_ring   [list 31]
+set scan_ring   [concat 31 [lmap p {0 1 2 3 4 5 6 7} { expr {53 + 22 * $p} }]]
 proc scan_ports {name indices} {
   get_ports [lmap index $indices { format "%s\[%d\]" $name $index }]
 }
