@@ -142,10 +142,3 @@ reason = "ring_clk reset of the partitions, synchronized into clk inside each pa
 scheme = "static"
 from   = ["scan_in"]
 reason = "scan inputs are ignored while scan_en is held low"
-
-# The chains of every domain end at scan_out ports that the SDC times on clk
-[[crossing]]
-scheme = "static"
-from   = ["*"]
-to     = ["scan_out"]
-reason = "scan outputs have no defined value while scan_en is held low"
