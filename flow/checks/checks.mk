@@ -82,3 +82,23 @@ sram_hold:
 	SRAM_NETLIST=$(SRAM_NETLIST) SRAM_SPEF=$(SRAM_SPEF) SRAM_SDC=$(SRAM_SDC) \
 	  SRAM_REPORT_DIR=$(PD_CHECKS_BUILD)/sram_hold \
 	  $(PD_STA) $(PD_CHECKS_DIR)/sram_hold.tcl
+
+# ---- Top IR drop with the partitions' current spread (design review DR-9) --
+
+# The grid analysis takes a macro's current out at the middle of each of its
+# supply pin shapes; this check cuts the partitions' M5 straps into pieces
+# first (flow/checks/top_ir_spread.tcl). IR_SEGMENT as long as the
+# partition is the unspread case.
+IR_SEGMENT    ?= 10.8
+IR_CHANNEL_MW ?= 105.911
+IR_NETS       ?= VDD VSS
+
+.PHONY: top_ir_spread
+
+top_ir_spread:
+	for phase in prepare analyze; do \
+	  IR_PHASE=$$phase TOP_DB=$(CHECK_TOP_DB) IR_SOURCES=signoff/rfe_top_bumps.toml \
+	  IR_CHANNEL_MW=$(IR_CHANNEL_MW) IR_SEGMENT=$(IR_SEGMENT) IR_LIMIT_PCT=1.5 IR_VOLTS=0.7 \
+	  IR_NETS="$(IR_NETS)" IR_OUT=$(PD_CHECKS_BUILD)/ir_spread_$(IR_SEGMENT) \
+	  $(PD_OPENROAD) $(PD_CHECKS_DIR)/top_ir_spread.tcl || exit 1; \
+	done
