@@ -419,3 +419,4 @@ own_checks: channel top_final
 	$(MAKE) scan_shift_top SCAN_TOP_DB=$(TOP_BUILD)/final.odb
 	$(MAKE) hold_buffer_share slvt_share utilization sram_hold
 	$(MAKE) flat_timing
+	$(MAKE) top_ir_spread

@@ -24,7 +24,7 @@ PD_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: pd_checks flat_timing flat_timing_estimate hold_buffer_share slvt_share utilization sram_hold
 
-pd_checks: flat_timing hold_buffer_share slvt_share utilization sram_hold
+pd_checks: flat_timing hold_buffer_share slvt_share utilization sram_hold top_ir_spread
 
 # ---- Cell counts ----------------------------------------------------------
 
