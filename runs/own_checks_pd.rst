@@ -302,3 +302,39 @@ Hold across the boundaries passes: 689 endpoints into the top (worst
 +237.5 ps at SS) and 1,056 into the partitions (worst +94.5 ps at SS,
 +31.7 ps at FF; into the top +91.8 ps at FF). The setup WNS is the window table's read, as in the final
 stage's report.
+
+10 Top IR drop with the partitions' current spread (top run 12)
+===============================================================
+
+The sign-off ir check of top run 12 reads 6.90% on VDD and 7.45% on VSS,
+the worst nodes the partitions themselves (``runs/signoff_runs.rst``,
+section 6). Its current file shows each partition's 151 mA leaving the
+grid at the middle of each of the partition's M5 supply straps, that is
+along one row through the partition's centre. ``make top_ir_spread``
+(``flow/checks/top_ir_spread.tcl``, on 21687bd) stands in for it: in a
+copy of the top's database it replaces the eight partitions by a master
+of the same outline whose supply straps are cut into pieces of
+``IR_SEGMENT`` um, gives each the 105.911 mW of partition sign-off R2,
+feeds the grid at the 1,680 bump points of ``signoff/rfe_top_bumps.toml``
+on M9, and judges the worst node against the top's 1.5%. Sheet and via
+resistances are the platform's setRC.tcl values, which equal those of the
+sign-off check on M1 to M7; M8 and M9 take the flow's final-stage values.
+The top's own cells (12.5 mW of the 859.7 mW) carry no power in it.
+
+Both runs read the routed database of top run 12, each on one thread::
+
+   IR_SEGMENT=300 (straps uncut, the sign-off check's model), VDD only
+   FAIL  VDD: worst drop 47.82 mV (6.832%, limit 1.50%) at u_channel4 (134.3400, 115.5600)
+
+   IR_SEGMENT=10.8 (the pitch of the top's M6 straps)
+   PASS  VDD: worst drop 4.11 mV (0.587%, limit 1.50%) at u_channel3; worst partition 4.11 mV
+   PASS  VSS: worst drop 4.10 mV (0.586%, limit 1.50%) at u_channel3; worst partition 4.10 mV
+
+With uncut straps the check gives the sign-off check's figure within
+0.5 mV (48.3 mV there), so the drop that sign-off reports is the
+resistance of the partition's straps between the top's M6 straps and the
+one row where the current is taken out. With the current spread along the
+straps, as the partition's cells draw it, the top's grid drops 4.11 mV on
+VDD, inside its 1.5% share; the partition's own run adds its 0.81%. The
+failing run is also the check's own fail case: the same script on the same
+database fails when the current is concentrated.

@@ -347,3 +347,54 @@ of a column abut (section 7). The final figures are the flow's own report
 threads up to the global route; why the tree stage came out a few
 picoseconds apart was not looked into, so R2 counts as a new run and not as
 a copy of R1.
+
+10 Run R3 with five fixes
+=========================
+
+Five changes aimed at R2's failing sign-off items were built on a branch
+(``channel-r2``) and taken to global route on R1's placement before this
+run: a gap of ten M4 tracks between the stacked banks of a column
+(routing), M5 strap pairs centred in every bank channel (ir), a channel
+tree without sink clusters and with the SRAM clock pins on buffers of
+their own (clocks, the corner-turn read), scan chains that start and end
+at the channel mouth with the flow SDC timing the scan ports (shift
+setup), and repair at global route with margins of 35% on slew, 40 ps on
+setup and 20 ps on hold (slew, hold). Run R3 built them from R2's
+synthesis in a build folder of its own, on eight threads up to the
+detailed route and three after it.
+
+The global-route stage did not end twice. Its log stopped at the first
+line of repair_design's table, which read as a stalled slew repair, and
+the slew margin was taken out for a second attempt; a stack trace of that
+attempt (gdb, 20 and 50 minutes in) showed the time spent in hold repair
+instead, where each hold buffer reroutes its nets incrementally, and the
+stage's log is buffered until the end. The attempts ran 77 and 51 minutes
+and were stopped. The third attempt kept the slew and setup margins and
+went back to R2's hold margin of 10 ps; it ended in 21 minutes, with 940
+slew buffers, setup repaired to +32.9 ps against its 40 ps margin, and 18
+hold buffers for 405 endpoints.
+
+==================================  ================  ================
+Figure                              R2                R3
+==================================  ================  ================
+Placement setup / TNS / hold (ps)   -6.47/-20.35/     -8.77/-46.24/
+                                    +0.18             +2.28
+Tree setup / hold (ps)              -1.01/+9.87       +0.08/+9.73
+Violations after passes 0, 1, 2     13,505, 2,255,    13,210, 2,129,
+                                    1,519             1,476
+Violations at the end               8 (pass 15)       0 (pass 6)
+Detailed route time                 1 h 08 min, ten   56 min, eight
+                                    threads           threads
+Final setup / TNS / hold (ps)       -46.4/-234.7/     -14.3/-105.1/
+                                    -2.7              +4.3
+Slew misses in the final report     437               0
+Latency SS, min to max (ps)         241.2 to 346.9    224.9 to 363.3
+Latency FF, min to max (ps)         141.8 to 222.3    138.2 to 230.1
+==================================  ================  ================
+
+The final figures are the flow's own report (``reports/8_final_timing.rpt``
+and ``8_final_electrical.rpt``, OpenRCX parasitics). The bank gap cleared
+the 8 M4 violations, and the route ended clean after pass 6. The clock
+spread grew from 105.7 to 138.4 ps at SS: the banks now lead their
+channels (SRAM clock pins 258.4 to 334.6 ps) by design, and the latest
+sinks are bank input registers. R3_SIGNOFF

@@ -61,6 +61,16 @@ channel R2 place       rfe_channel  a422fcc   placement    -6.47       -20.35   
 channel R2 cts         rfe_channel  a422fcc   clock tree   -1.01       -1.01         +9.87      -         -       30,205
 channel R2 groute      rfe_channel  a422fcc   global rte   -2.34       -4.49         +7.30      0         -       -
 channel R2 route       rfe_channel  a422fcc   routing      -46.4       -234.7        -2.7       0         8       30,292
+channel R2 signoff     rfe_channel  a422fcc   sign-off     -57.1       -             -3.6       -         8       -
+top route 12 (pass 0)  rfe_top      be43219   routing      -           -             -          -         24,389  -
+top route 12 (pass 1)  rfe_top      be43219   routing      -           -             -          -         5,356   -
+top route 12 (final)   rfe_top      be43219   routing      -80.0       -813.6        -14.3      -         5,356   -
+top signoff 12         rfe_top      52a684f   sign-off     -851.6      -             -14.3      -         5,121   -
+channel R3 place       rfe_channel  -         placement    -8.77       -46.24        +2.28      -         -       -
+channel R3 cts         rfe_channel  -         clock tree   +0.08       0.0           +9.73      -         -       -
+channel R3 groute      rfe_channel  -         global rte   +2.56       0.0           +7.36      0         -       -
+channel R3 route       rfe_channel  -         routing      -14.3       -105.1        +4.3       0         0       -
+channel R3 signoff     rfe_channel  -         sign-off     -12.3       -             +5.9       -         0       -
 =====================  ===========  ========  ===========  ==========  ============  =========  ========  ======  ===========
 
 The records are partition_placement.rst, partition_route.rst,
@@ -86,3 +96,10 @@ only the floorplan of bdfc964 and has no commit of its own. The global route
 row of run 12 is after the stage's repair. Channel R2 is R1's flow rebuilt from an empty
 build folder with its detailed route ended after pass 15
 (partition_route.rst, section 9); its route row is the final stage's report.
+Top route 12 ran two bounded passes (top_route.rst, section 11); its
+signoff row is the worst of both modes over the split sign-off runs, on
+the constraints of 52a684f, and its DRC the routing check's rule markers
+(signoff_runs.rst, section 6). Channel R3 ran the scripts of the branch
+channel-r2 with R2's synthesis, with the third global-route attempt
+(partition_route.rst, section 10); its signoff row is from the timing
+and routing checks run alone, not from a full sign-off run.
