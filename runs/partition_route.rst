@@ -397,4 +397,29 @@ and ``8_final_electrical.rpt``, OpenRCX parasitics). The bank gap cleared
 the 8 M4 violations, and the route ended clean after pass 6. The clock
 spread grew from 105.7 to 138.4 ps at SS: the banks now lead their
 channels (SRAM clock pins 258.4 to 334.6 ps) by design, and the latest
-sinks are bank input registers. R3_SIGNOFF
+sinks are bank input registers.
+
+The checks that R2 failed were then run on R3 alone, in the branch's
+checkout, each ``signoff run signoff/rfe_channel.toml --only GROUP -j 2``
+with its own output folder (timing 14 min, routing 10 min, power and ir
+31 min); no full sign-off run of R3 was made::
+
+   FAIL  routing      5 of 6 items passed
+         fail pending/*: nothing fails under the pending row rfe_channel:routing
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row rfe_channel:electrical
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/SS: -0.012276 ns, smp_data[6] to smp_data_q[6]$_DFF_P_/D;
+         13 of 18302 endpoints miss
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row rfe_channel:clocks
+   FAIL  ir           2 of 3 items passed (VDD 0.340%, VSS 0.313%, at most 0.5)
+         fail pending/*: nothing fails under the pending row rfe_channel:ir
+   PASS  power        4 of 4 items passed (109.0 mW at TT)
+   PASS  parasitics, corners, exceptions, constrained, sdc
+
+Each FAIL is R2's pending row, which R3 no longer needs: routing,
+electrical, clocks and ir pass on R3 itself. The one miss left is setup
+by 12.3 ps at SS from the sample input port smp_data[6] (13 endpoints);
+hold passes in both modes (+5.9 ps), and so does shift. The function and
+logic checks, lvs, drc and the rest were not run on R3.

@@ -39,13 +39,14 @@ been taken through every stage to a routed database and a GDS, and judged by
   through its centre; the own check `make top_ir_spread` reads 0.59%),
   slack (setup -80.0 ps in func, -851.6 ps at eight scan outputs in
   shift), clocks and electrical each stand in signoff/pending, and levels
-  is open while the partition is (runs/signoff_runs.rst, section 6). The drc check was not run at the
-  top: at about 20 minutes a window for 1,082 windows, it needs about 14
-  hours on eight cores, longer than a session (section 3).
+  is open while the partition is (runs/signoff_runs.rst, section 6). The
+  drc check was not run at the top: at about 20 minutes a window for
+  1,082 windows, it needs about 14 hours on eight cores, longer than a
+  session (section 3); it stands as a `tool:` row.
 - Partition run R3, with fixes for R2's five failing items on the branch
-  `channel-r2`, routed clean and misses only setup by 12.3 ps in the
-  checks run on it so far (runs/partition_route.rst, section 10); it is
-  not merged.
+  `channel-r2`, routed clean and, in the checks run on it so far, passes
+  routing, electrical, clocks and IR and misses setup by 12.3 ps at one
+  input port (runs/partition_route.rst, section 10); it is not merged.
 - Flat timing over both levels (top run 12 with partition R2): clock
   insertion 644.4 ps at SS and whole-domain skew 147.6 ps at SS and
   126.4 ps at FF fail; hold across the partition boundaries passes
@@ -108,7 +109,11 @@ side on 8d33807 to 52a684f (runs/signoff_runs.rst, sections 4 and 6).
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only SIGNOFF PASS is signed off. It also uses OpenROAD-flow-scripts in
+only SIGNOFF PASS is signed off. Where the command cannot serve the
+design, the item stays open in signoff/pending with a reason that starts
+with `tool:`: at the top, the ir check's model of the partitions' current
+(the own check `make top_ir_spread` stands in) and the drc check, which
+runs longer than a session (no own check stands in). It also uses OpenROAD-flow-scripts in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Python 3 with
 NumPy, and the ASAP7 platform of the flow.
 
@@ -163,8 +168,11 @@ a report, a review or a failing test, named in its commit.
 
 - Top drc: the check was not run at the top. It samples 1,082 windows at
   about 20 minutes each, about 14 hours on eight cores, longer than a
-  session (runs/signoff_runs.rst, section 3). Every other check of the
-  top's configuration has a verdict from the split runs of section 6.
+  session (runs/signoff_runs.rst, section 3). It stands as a `tool:` row
+  in signoff/pending, with no own check in its place; the partition's GDS,
+  merged into the top's unchanged, passed drc at its own level. Every
+  other check of the top's configuration has a verdict from the split
+  runs of section 6.
 - Top routing: the detailed route is bounded to two passes
   (`TOP_DROUTE_END_ITER=1`) so that it fits a session, and leaves 5,121
   rule markers and 686 shorted net pairs in the spine (sign-off of top run
@@ -209,8 +217,8 @@ a report, a review or a failing test, named in its commit.
   repair margins). They are kept on the branch `channel-r2`, not merged:
   R3 routed clean (0 violations, pass 6) with final setup -14.3 ps; its
   timing, routing, power and ir checks, run alone, pass routing,
-  electrical and clocks and miss setup by 12.3 ps at one input port,
-  R3_IR (runs/partition_route.rst, section 10). A full sign-off run of R3,
+  electrical, clocks and IR (0.34% VDD, 0.31% VSS) and miss setup by
+  12.3 ps at one input port (runs/partition_route.rst, section 10). A full sign-off run of R3,
   the merge and a top built against its views are still to come.
 - The top's build stages follow file dates, not content, unlike the
   partition's.
