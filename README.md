@@ -139,7 +139,10 @@ otherwise. On a machine of 15 cores, partition run R2 and top run 12 took
 about four hours from an empty `build/` to both GDS files, with the
 partition's route on ten threads beside the top's placement, and the top's
 route on twelve. `make routed_pictures` draws the routed layouts from their
-GDS.
+GDS. The top's sign-off checks, all but drc, took about 2 h 40 min of wall
+time as `--only` runs side by side on that machine (routing alone 2 h on
+one core, lvs 31 min with 19 GB); run together, the lvs and routing
+checks ran out of its 47 GB (runs/signoff_runs.rst, section 6).
 
 ## Test
 
@@ -149,7 +152,8 @@ with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
 26 min 43 s on bc26ea2, in 27 min 48 s on b368fdd (these two beside a
 twelve-thread route on the same machine), in 30 min 54 s on 8f9ccee
 (beside the top's sign-off run), in 24 min 27 s on 0d15aab and in
-27 min 14 s on 52a684f (beside sign-off runs and a partition route)CI_LAST.
+27 min 14 s on 52a684f (beside sign-off runs and a partition route) and
+in 24 min 34 s on 21687bd.
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the four-state reset simulation (`make xprop`), the partition flow
 through global placement with `signoff run --early` on the placed database
