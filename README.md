@@ -153,7 +153,7 @@ with an empty HOME it passed in 17 min 46 s on 1be1785, in 19 min 54 s on
 twelve-thread route on the same machine), in 30 min 54 s on 8f9ccee
 (beside the top's sign-off run), in 24 min 27 s on 0d15aab and in
 27 min 14 s on 52a684f (beside sign-off runs and a partition route) and
-in 24 min 34 s on 21687bd.
+in 24 min 34 s on 21687bd and in 20 min 55 s on 23e7001.
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels, the four-state reset simulation (`make xprop`), the partition flow
 through global placement with `signoff run --early` on the placed database
